@@ -34,3 +34,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at RTL freeze, from the routed slice at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 20303

@@ -83,3 +83,8 @@ driver = "BUFx4_ASAP7_75t_R"
 [[goal]]
 figure = "bench_cycles_per_fingerprint"
 max    = 32
+
+# Outline frozen at RTL freeze: 784 x 392 um, two rows of four slices
+[[goal]]
+figure = "die_area_um2"
+max    = 307330
