@@ -213,8 +213,6 @@ module fpi_apb_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge    <= 1'b0;
-      response_data  <= '0;
-      response_error <= 1'b0;
       cfg_chunk_mask <= MASK_RESET;
       id_push_base   <= '0;
       id_push_count  <= '0;
@@ -223,8 +221,6 @@ module fpi_apb_regs (
       id_push_valid <= 1'b0;
       if (serve) begin
         acknowledge    <= 1'b1;
-        response_data  <= (request_write | !stat_ready) ? 32'd0 : read_value;
-        response_error <= !stat_ready | write_error;
         if (stat_ready & request_write & !write_error) begin
           case (request_index)
             REG_CHUNK_MASK: cfg_chunk_mask <= request_data;
@@ -239,6 +235,15 @@ module fpi_apb_regs (
       end else if (!request_clk) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The response is kept through rst_n, because the APB side can still take
+  // it on an acknowledge that crossed before the reset
+  always_ff @(posedge clk) begin
+    if (serve & rst_n) begin
+      response_data  <= (request_write | !stat_ready) ? 32'd0 : read_value;
+      response_error <= !stat_ready | write_error;
     end
   end
 
