@@ -254,7 +254,15 @@ the bucket with more free ways (``b1`` on a tie), and the result is new.
 An insert into a full bucket evicts the way that the bank's victim pointer
 names (A stepping). Each bank has one pointer, which is way 0 after ``rst_n``
 and advances by one way, modulo 4, after every eviction in that bank, whether
-an insert or a kick caused it. The victim moves as a kick to its other bucket, where it is
+an insert or a kick caused it. In the B stepping each bank also keeps a record
+of one chain ID and one way, which is chain 0 and way 0 after ``rst_n``. An
+eviction by the record's chain, with the pointer at the record's way, takes the
+way after it instead. The pointer then moves to the way after the evicted one,
+and the record takes the chain and the evicted way if the chain is the
+record's or the evicted way is the record's. B therefore changes which entry
+moves on as a kick and which entry an ``EVICTED`` record carries, and nothing
+else at the ports (Fingerprint Index Block Specification, section 10.1). The
+victim moves as a kick to its other bucket, where it is
 installed or evicts the next victim, and so on. A chain makes at most 32 kicks.
 When the 32nd kick finds its bucket full, the kicked entry is installed and the
 entry it displaces leaves as an eviction record. Eight chains can be in flight.

@@ -66,6 +66,15 @@ Unit                         Change and reason
                              issue rate stays above the need (two messages a
                              fingerprint against one fingerprint in 32
                              cycles); a message waits one cycle more.
+``fpi_apb_regs``             The ``clk`` side's response word and error flag
+                             are no longer cleared by ``rst_n``. An
+                             acknowledge that had already crossed to ``pclk``
+                             when the reset arrived completed the read
+                             without an error and with the cleared word 0,
+                             which the Interface Specification, section 9.2,
+                             does not allow (testbench case ``mask_read``,
+                             design review item DR-22). The response now
+                             holds the value that was served.
 ===========================  ==================================================
 
 2. Units
@@ -437,3 +446,45 @@ added or moved. Each bank's victim logic therefore sits in one cluster with
 free sites beside it, its clock leaf keeps room for five more sinks, and its
 flops lie together on one scan chain. Both steppings are signed off at both
 levels as variants of the same configurations (``-D stepping=a`` or ``b``).
+
+10.1 Victim rule
+----------------
+
+Each bank keeps its victim pointer and, in B, one record of a chain ID and a
+way. The rule below decides which way of a full bucket is evicted.
+
+=====================  ================================  ==================================
+Event                  A stepping                        B stepping
+=====================  ================================  ==================================
+``rst_n``              Pointer at way 0                  Pointer at way 0, record holds
+                                                         chain 0 and way 0
+Eviction by chain c    Way at the pointer                Way after the pointer if c is the
+                                                         record's chain and the pointer
+                                                         names the record's way, else the
+                                                         way at the pointer
+After the eviction     Pointer to the way after the      Pointer to the way after the
+                       evicted one                       evicted one
+Record update          None                              Record takes c and the evicted way
+                                                         if c is the record's chain or the
+                                                         evicted way is the record's way
+=====================  ================================  ==================================
+
+The record protects the entry that its chain placed last in the bank until
+that chain comes back or another chain evicts that entry. The cases that the
+rule leaves open are decided as follows.
+
+* A chain's first visit to a bank evicts as in A. The chain takes the record
+  only if it evicts the recorded way.
+* The record is not cleared when its chain ends. A later chain with the same
+  ID skips the recorded way once, if the pointer names it.
+* After ``rst_n`` chain 0's first eviction in a bank takes way 1 where A
+  takes way 0, because the record starts at chain 0 and way 0.
+* When two chains alternate on one bank, only the record's chain is
+  protected. The other takes the record when it evicts the recorded way.
+
+A chain that evicts way p of a bank, followed by three evictions of other
+chains in that bank, finds the pointer at way p again. A then evicts the
+entry that the chain placed there, and B evicts way p + 1. The entry that
+travels on as the next kick differs, and so does the entry that a 32nd kick
+displaces into an eviction record. Results, duplicate detection and the
+order of records are otherwise the same in both steppings.
