@@ -27,7 +27,7 @@ equiv_env = EQUIV_DIR=$(EQUIV_DIR) \
             EQUIV_RTL="$($(1)_RTL)" \
             EQUIV_LIBERTY="$(filter-out $(foreach box,$($(1)_BLACKBOX),%/$(box)_SS.lib),$($(1)_LIBERTY))" \
             EQUIV_BLACKBOXES="$($(1)_BLACKBOX)" \
-            EQUIV_STAGES=$(BUILD)/$(1)/synth_stages \
+            EQUIV_STAGES=$(BUILD)/$(1)/synth_hints \
             EQUIV_THREADS=$(EQUIV_THREADS) \
             EQUIV_WALL=$(EQUIV_WALL_$(1))
 

@@ -50,8 +50,20 @@ set_layout_estimate -figures {latency 0 latency_buffers 0}
 # Build
 # ------------------------------------------------------------
 
-# The inner stages guide the equivalence proof and leave the netlist as it is
-file delete -force $out_dir/synth_stages
+# In the slice, registers that share an enable get a clock gate in place of
+# their hold multiplexers, and the layout joins each gate's test enable to
+# scan_en. The victim select keeps its multiplexers and its way nets, so that
+# the B stepping's patch replaces their logic without a new clock gate. The
+# top stays ungated: its tree keeps the trunk only with listed roots, and a
+# listed gated branch is not balanced against the others.
+if {$level eq "fpi_slice"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -except {*u_victim_select.*}
+  set_dont_touch [get_nets {g_bank*.u_bank.victim_way*}]
+}
+
+# The inner stages and the gates' hints guide the equivalence proof and leave
+# the netlist as it is
+file delete -force $out_dir/synth_stages $out_dir/synth_hints
 synthesize -effort high -stages $out_dir/synth_stages
 
 report_results
@@ -61,3 +73,4 @@ report_checks -path_count 20 -format end > $out_dir/synth_checks.rpt
 report_wns              > $out_dir/synth_wns.rpt
 
 write_netlist $netlist
+write_hints $out_dir/synth_hints
