@@ -31,6 +31,7 @@ source flow/lib/power_grid.tcl
 
 source flow/lib/scan.tcl
 swap_scan_flops $scan_swap $scan_exclude
+join_gate_test_enables $clock_gate_master
 
 source flow/lib/save.tcl
 save_stage floorplan

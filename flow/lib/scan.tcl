@@ -81,6 +81,49 @@ proc swap_scan_flops {pairs exclude} {
 }
 
 # ------------------------------------------------------------
+# Clock gate test enables
+# ------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low. It goes to
+# scan_en, so that shift clocks every flop behind a gate, and a tie cell left
+# without loads is removed.
+proc join_gate_test_enables {gate_pattern} {
+  set block [ord::get_db_block]
+  set scan_enable [port_net scan_en]
+
+  set joined 0
+  set old_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match $gate_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+      continue
+    }
+    if {$net ne "NULL"} {
+      $test_enable disconnect
+      lappend old_nets $net
+    }
+    $test_enable connect $scan_enable
+    incr joined
+  }
+
+  set removed 0
+  foreach net [lsort -unique $old_nets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
+      odb::dbInst_destroy [[lindex $iterms 0] getInst]
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "scan: $joined clock gate test enables joined to scan_en, $removed tie cells removed"
+  return $joined
+}
+
+# ------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------
 

@@ -42,6 +42,9 @@ set scan_swap {
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 
+# Clock gates that synthesis infers, whose test enable joins scan_en
+set clock_gate_master ICGx1_ASAP7_75t_R
+
 # Lockup latch between a hardened block's chain and the top's flops
 set lockup_master DLLx1_ASAP7_75t_R
 
