@@ -276,11 +276,12 @@ module fpi_bank
   assign send_kick = evict && !last_kick;
 
   fpi_victim_select u_victim_select (
-    .clk   (clk),
-    .rst_n (bank_rst_n),
-    .evict (evict),
-    .chain (s3.chain),
-    .way   (victim_way)
+    .clk        (clk),
+    .rst_n      (bank_rst_n),
+    .evict      (evict),
+    .chain      (s3.chain),
+    .next_chain (s2.chain),
+    .way        (victim_way)
   );
 
   assign target_way   = full ? victim_way : free_way;

@@ -7,9 +7,12 @@ module fpi_victim_select (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       evict,
-  // The A stepping rotates without regard to the chain
+  // The A stepping rotates without regard to the chain. The chain of the
+  // next cycle's message is there for the B stepping, which chooses its way
+  // a cycle early.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0] chain,
+  input  logic [2:0] next_chain,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0] way
 );
