@@ -235,3 +235,4 @@ abstract: abstract-fpi_slice
 images: images-fpi_slice images-fpi_top
 
 FORCE:
+include flow/stepping_b.mk

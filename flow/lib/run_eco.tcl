@@ -1,0 +1,336 @@
+# ------------------------------------------------------------
+# run_eco.tcl
+# ECO stage: a logic patch built into a routed level
+# ------------------------------------------------------------
+
+set design_source base
+source flow/lib/read_design.tcl
+source flow/lib/report.tcl
+
+set ::clock_tree_built 1
+read_mode func
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Patch: eco_registers, eco_cells, eco_kept_nets
+source $::env(FLOW_ECO_PATCH)
+source flow/$level/eco.tcl
+
+# ------------------------------------------------------------
+# Registers by name
+# ------------------------------------------------------------
+
+# Cell names carry synthesis's kind after the register name, and the
+# database escapes the brackets of flattened names
+array set register {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(.*)\$_\w+_$} $name -> name]} {
+    set register($name) $inst
+  }
+}
+
+set changed_nets {}
+set added_insts  {}
+
+proc note_net {net} {
+  lappend ::changed_nets $net
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
+    $iterm connect $net
+    note_net $net
+  }
+  return $net
+}
+
+# A patch net: a register's output, a port, a kept net or a net of the patch
+proc patch_net {reference} {
+  global block register
+  lassign $reference kind name pin
+  switch $kind {
+    register {
+      if {![info exists register($name)]} {
+        error "the patch reads register $name, which the database lacks"
+      }
+      return [output_net $register($name) $pin]
+    }
+    port {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "the patch reads port $name, which the database lacks"
+      }
+      return [$bterm getNet]
+    }
+    net {
+      # A kept net of the patch is built anew, and the level's script moves
+      # the loads of the old one to it
+      global kept_new
+      if {![info exists kept_new($name)]} {
+        set kept_new($name) [odb::dbNet_create $block eco_kept_[array size kept_new]]
+      }
+      return $kept_new($name)
+    }
+    internal {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+  }
+  error "unknown patch net $reference"
+}
+
+# ------------------------------------------------------------
+# Edit
+# ------------------------------------------------------------
+
+array set kept_new {}
+eco_prepare
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# New registers take the scan twin of their synthesized cell, the clock leaf
+# of their unit's anchor register, and scan_en
+array set twin $scan_swap
+set scan_enable [[$block findBTerm scan_en] getNet]
+set new_registers {}
+foreach entry $eco_registers {
+  lassign $entry name cell_name master d_net
+  if {[info exists register($name)]} {
+    continue
+  }
+  if {![info exists twin($master)]} {
+    error "no scan twin of $master for $name"
+  }
+  set anchor [eco_anchor $name]
+  set db_name [string map {[ \\[ ] \\]} $cell_name]
+  set flop [odb::dbInst_create $block [$db findMaster $twin($master)] $db_name]
+  [$flop findITerm CLK] connect [note_net [[$anchor findITerm CLK] getNet]]
+  [$flop findITerm SE] connect $scan_enable
+  $flop setLocation {*}[$anchor getLocation]
+  $flop setPlacementStatus PLACED
+  set register($name) $flop
+  lappend new_registers $flop
+  lappend added_insts $flop
+}
+
+# Cells of the patch
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  set lib_master [$db findMaster $master]
+  if {$lib_master eq "NULL"} {
+    error "no cell $master"
+  }
+  set inst [odb::dbInst_create $block $lib_master $name]
+  lappend added_insts $inst
+  foreach {pin reference} $pins {
+    set net [patch_net $reference]
+    set iterm [$inst findITerm $pin]
+    $iterm connect [note_net $net]
+  }
+}
+
+# Every changed register takes the patch's data input
+foreach entry $eco_registers {
+  lassign $entry name cell_name master d_net
+  set d_pin [$register($name) findITerm D]
+  set old [$d_pin getNet]
+  if {$old ne "NULL"} {
+    note_net $old
+    $d_pin disconnect
+  }
+  $d_pin connect [note_net [patch_net $d_net]]
+}
+
+eco_rewire
+set added_names [lmap inst $added_insts {$inst getName}]
+
+# ------------------------------------------------------------
+# Dead logic
+# ------------------------------------------------------------
+
+# Cells whose outputs no longer reach a load or a port go, until none is left
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed {}
+set sweeping 1
+while {$sweeping} {
+  set sweeping 0
+  foreach inst [$block getInsts] {
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $outputs] == 0 || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set dead 1
+    foreach iterm $outputs {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [has_loads $net]} {
+        set dead 0
+        break
+      }
+    }
+    if {!$dead} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        note_net $net
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    set sweeping 1
+  }
+}
+set removed_patch [llength [lmap name $removed {expr {$name in $added_names ? $name : [continue]}}]]
+
+# ------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------
+
+eco_stitch $new_registers
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+# Each new cell starts at the middle of the cells that it connects, and only
+# new cells move when the rows are legalised
+set live_added {}
+array set is_added {}
+foreach inst $added_insts name $added_names {
+  if {$name ni $removed} {
+    lappend live_added $inst
+    set is_added($inst) 1
+  }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $live_added {
+    if {[$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
+          continue
+        }
+        lassign [$other_inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_added($inst)]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+# Nets left without pins go, and every other changed net is routed anew
+set touched {}
+foreach net [lsort -unique $changed_nets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend touched $net
+}
+global_route -end_incremental -allow_congestion \
+             -congestion_report_file $build_dir/route_congestion.rpt
+
+detailed_route -output_drc $build_dir/route_drc.rpt \
+               -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+               -top_routing_layer [lindex [split $signal_layers -] 1] \
+               -verbose 1
+
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# ------------------------------------------------------------
+# Record
+# ------------------------------------------------------------
+
+set record [open $build_dir/eco_cells.rpt w]
+puts $record "added      [llength $live_added]"
+puts $record "removed    [expr {[llength $removed] - $removed_patch}]"
+puts $record "registers  [llength $new_registers]"
+puts $record "nets       [llength $touched]"
+foreach inst $live_added {
+  lassign [$inst getLocation] x y
+  puts $record [format "added   %-60s %-22s %8.3f %8.3f" [$inst getName] \
+                  [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+foreach name $removed {
+  if {$name ni $added_names} {
+    puts $record "removed $name"
+  }
+}
+close $record
+puts "eco: [llength $live_added] cells added, [expr {[llength $removed] - $removed_patch}] removed, [llength $touched] nets routed again"
+
+source flow/lib/save.tcl
+save_stage route
+write_verilog $build_dir/final.v
+report_routed route
