@@ -19,7 +19,8 @@ FLOORPLAN_TCL := $(addprefix flow/lib/,setup.tcl read_design.tcl floorplan_helpe
 PLACE_TCL     := $(addprefix flow/lib/,setup.tcl read_design.tcl scan.tcl report.tcl \
                    run_place.tcl save.tcl)
 CTS_TCL       := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl run_cts.tcl save.tcl)
-ROUTE_TCL     := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl trim_hold.tcl run_route.tcl save.tcl)
+ROUTE_TCL     := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl trim_hold.tcl run_route.tcl save.tcl \
+                   extract.tcl)
 HOOKS         := $(wildcard tools/hooks/*.tcl)
 
 .PHONY: FORCE libs synth floorplan place abstract images \
@@ -210,7 +211,7 @@ SLICE_VIEWS := $(BUILD)/fpi_slice/fpi_slice.lef \
                $(foreach corner,SS TT FF,$(BUILD)/fpi_slice/fpi_slice_$(corner).lib)
 
 $(BUILD)/fpi_slice/views.stamp: FORCE $(BUILD)/fpi_slice/$(SLICE_VIEW_STAGE).odb $(TT_LIBS) $(FF_LIBS)
-	$(call stamp,$(BUILD)/fpi_slice/$(SLICE_VIEW_STAGE).odb flow/lib/run_abstract.tcl constraints/fpi_slice.sdc $(HOOKS),$(SLICE_VIEW_STAGE))
+	$(call stamp,$(BUILD)/fpi_slice/$(SLICE_VIEW_STAGE).odb flow/lib/run_abstract.tcl flow/lib/setup.tcl flow/lib/extract.tcl constraints/fpi_slice.sdc $(HOOKS),$(SLICE_VIEW_STAGE))
 
 $(SLICE_VIEWS) &: $(BUILD)/fpi_slice/views.stamp
 	@echo "abstract and views of fpi_slice from $(SLICE_VIEW_STAGE)"

@@ -10,7 +10,7 @@ B_TREE  := $(BUILD)/stepping_b
 B_SLICE := $(BUILD)/fpi_slice_b
 B_TOP   := $(BUILD)/fpi_top_b
 
-ECO_TCL := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl run_eco.tcl save.tcl) \
+ECO_TCL := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl run_eco.tcl save.tcl extract.tcl) \
            flow/fpi_slice/eco.tcl
 
 # ------------------------------------------------------------
@@ -81,7 +81,7 @@ $(B_SLICE)/fpi_slice.gds: $(B_SLICE)/route.odb scripts/def2gds.py $(fpi_slice_GD
 B_SLICE_VIEWS := $(B_SLICE)/fpi_slice.lef $(foreach corner,SS TT FF,$(B_SLICE)/fpi_slice_$(corner).lib)
 
 $(B_SLICE)/views.stamp: FORCE $(B_SLICE)/route.odb $(TT_LIBS) $(FF_LIBS)
-	$(call stamp,$(B_SLICE)/route.odb flow/lib/run_abstract.tcl constraints/fpi_slice.sdc $(HOOKS),route)
+	$(call stamp,$(B_SLICE)/route.odb flow/lib/run_abstract.tcl flow/lib/setup.tcl flow/lib/extract.tcl constraints/fpi_slice.sdc $(HOOKS),route)
 
 $(B_SLICE_VIEWS) &: $(B_SLICE)/views.stamp
 	@echo "abstract and views of fpi_slice, B stepping"

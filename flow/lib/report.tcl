@@ -98,15 +98,16 @@ proc report_timing_files {name} {
 # Setup and hold on extracted wires at every corner, and the router's rule
 # violations
 proc report_routed {stage} {
-  global build_dir level platform
+  global build_dir level
 
-  if {[catch {define_process_corner -ext_model_index 0 X}]} {
-    puts "extraction corner already defined"
-  }
-  # Extraction refuses a layout with shorts; the stage then fails after its
-  # database is saved, with the router's report beside it
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/$stage.spef
+  # One extraction serves both corners. A failed extraction fails the stage
+  # after its database is saved, with the router's report beside it.
+  extract_routed $build_dir/$stage.def $build_dir/$stage.spef
+
+  # Port budgets count from the mean clock arrival when the constraints are
+  # read. They are read again on the extracted wires, and the extraction once
+  # more after them, in sign-off's order.
+  read_mode func
   read_spef $build_dir/$stage.spef
 
   set summary [open $build_dir/${stage}_summary.rpt w]

@@ -22,10 +22,7 @@ run_hook view
 # written without it carried no wire inside the slice: its clock tree read
 # 55 ps short at FF, which hid hold misses at the top.
 if {$design_source eq "route"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/view_$corner.spef
-  read_spef $build_dir/view_$corner.spef
+  extract_routed $build_dir/route.def $build_dir/view_$corner.spef
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement

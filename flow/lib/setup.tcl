@@ -21,6 +21,22 @@ proc run_hook {name} {
   }
 }
 
+# Routed parasitics come from OpenROAD's extraction of the DEF, which is
+# sign-off's. The layout tool's own extraction read 15 to 25% more
+# capacitance on short nets, and spread the coupling of a long straight wire
+# along it where OpenROAD hangs it on one end, so the top's slice-to-resolver
+# links read up to 34 ps faster than in sign-off.
+proc extract_routed {def spef} {
+  file delete $spef
+  set ::env(FLOW_EXTRACT_DEF)  $def
+  set ::env(FLOW_EXTRACT_SPEF) $spef
+  exec openroad -exit -no_init -no_splash -threads 1 flow/lib/extract.tcl >& $spef.log
+  if {![file exists $spef]} {
+    error "extraction wrote no $spef: see $spef.log"
+  }
+  read_spef $spef
+}
+
 # ------------------------------------------------------------
 # Kit
 # ------------------------------------------------------------
