@@ -18,11 +18,20 @@ with its request FIFO, dispatch holds, SRAM read, compare, write-back buffer
 and departure records. Both run under ``make model`` outside CI, and each
 finding below is part of the specification.
 
+The A and B steppings differ only in the way that a bank evicts from a full
+bucket (specification, section 10). The reference model ``model/fpi_ref.py``
+places entries with the victim select of either stepping, and its self-check
+compares the two. The Murphi models hold for both steppings without a B
+option, for the reasons given in section 4.2.
+
 ``make model`` translates each model with ``rumur``, compiles the verifier
 with ``cc -O2 -mcx16``, runs it with four threads and fails unless the
 verifier exits 0 and reports no error. ``make model-faults`` switches on one
 deliberately wrong rule at a time in a copy under ``build/model`` and passes
-only when the verifier fails on the property that the fault breaks.
+only when the verifier fails on the property that the fault breaks. It also
+edits three wrong B victim selects into copies of the reference model, each of
+which must fail its self-check. ``make model`` runs that self-check too, with
+the stepping that ``STEPPING`` names (A by default).
 
 2. Message model
 ================
@@ -100,10 +109,11 @@ Progress                              From every state, a state can be reached
 The model leaves out the results stream and its order, the operation credits
 (the request FIFO is sized from the window and the chains instead, and an
 overflow is an error), chunk IDs from software ranges, resets, the hash
-function, buckets of several ways and the B stepping victim select. Each bank
-takes one message in one step, so its pipeline is left to the pipeline model.
-A response reaches the resolver in the step in which the bank sends it.
-Delaying it only delays the resolver, which issues in order.
+function and buckets of several ways, so a full bucket has one victim in
+either stepping. Each bank takes one message in one step, so its pipeline is
+left to the pipeline model. A response reaches the resolver in the step in
+which the bank sends it. Delaying it only delays the resolver, which issues in
+order.
 
 3. Pipeline model
 =================
@@ -130,10 +140,10 @@ Two holds apply at dispatch. A message is held one cycle when the message
 ahead of it in dispatch has the same row. No message is dispatched in a
 cycle in which the write-back buffer holds an entry, because that entry takes
 its macro in that cycle. A full row takes the lowest free way, or else the way
-that the rotating pointer names. The source sends probes, inserts, kicks
-(with or without the kick limit reached) and releases. A chain sends again
-only when its record is cleared or its release is ahead in the FIFO, and a
-release is sent at any time after its record exists.
+that the rotating pointer names, as in the A stepping. The source sends
+probes, inserts, kicks (with or without the kick limit reached) and releases.
+A chain sends again only when its record is cleared or its release is ahead in
+the FIFO, and a release is sent at any time after its record exists.
 
 3.2 Checks
 ----------
@@ -166,9 +176,83 @@ The model leaves out the kick queue and its backpressure, the response port,
 the init sweep and reset, and the one-cycle life of the macro read data (the
 read stage registers all ways). Rows, ways, chains and the message count are
 far below the design, so a case that needs more than five messages to one
-bank is not covered.
+bank is not covered. The B stepping's record of a chain and a way is left out
+(section 4.2).
 
-4. Results
+4. Steppings
+============
+
+4.1 Reference model
+-------------------
+
+The reference model places entries as the banks do, with four ways a bucket
+and one victim select for each of the 32 banks. ``VictimSelect`` and
+``CuckooTable`` take the stepping as a parameter, A by default, so every
+earlier use of the model is unchanged. In A the victim select evicts the way
+that its pointer names. In B it also keeps a record of one chain and one way,
+and a chain that finds the pointer on the way of its own record evicts the next
+way instead. ``lookup`` runs each chain to completion on chain slot 0, which
+the resolver takes when no other chain is in flight, and ``insert`` and
+``kick`` let a check interleave chains on other slots. On the command line
+the stepping is given as ``fpi_ref.py --stepping b``, which ``make model-ref
+STEPPING=b`` runs.
+
+The self-check compares the two victim selects on every run and runs its table
+checks with the stepping named. Each case below starts from ``rst_n``, where
+the pointer names way 0 and the record names chain 0 and way 0.
+
+=======================  ==============================================  ==============================
+Case                     Sequence                                        Outcome
+=======================  ==============================================  ==============================
+Return to the            Chain *c* (1 to 7) evicts ways 0 to *p*, three  A evicts way *p*, B way
+recorded way             other chains evict the next three ways, and     *p* + 1. Earlier evictions
+                         *c* evicts again (9,604 sequences)              agree
+Return of a chain        Chain 1 moves between the buckets of a full     A displaces the entry that
+                         pair. Three other chains evict in its first     chain 1 placed there, B the
+                         bank while it is in the other, after its 1st    entry in the next way. After
+                         or its 31st kick                                the 31st, this is the entry
+                                                                         of the eviction record
+First visits             Every order of the eight chains, one eviction   Same ways, unless chain 0
+                         each (40,320 orders)                            evicts first
+Chain 0 after rst_n      One eviction by chain 0                         A way 0, B way 1
+Two chains alternating   Chains *c* (1 to 7) and *d*, 16 evictions       Same ways, and *c* keeps the
+                         (49 pairs)                                      record
+Record taken by another  Chain 0 evicts once, chain 2 four times, the    In B chain 0 evicts the way
+chain                    last on chain 0's way, chain 3 three times,     it filled, because chain 2
+                         and chain 0 again                               now holds the record
+One chain between two    Nine fingerprints in one bucket pair, a chain   Chain 1 gives the same table
+banks                    of 32 kicks                                     and eviction record. Chain 0
+                                                                         gives different records
+=======================  ==============================================  ==============================
+
+The rest of the self-check does not depend on the stepping. It compares the
+CRCs with polynomial long division, checks the bucket hash and the chunk
+lengths, and checks that the nine fingerprints of one pair give 32 kicks, one
+eviction record and eight held entries.
+
+4.2 Murphi models
+-----------------
+
+The victim select is read and written in the finish stage alone, by the
+message in that stage, in the cycle of its eviction. This holds for the A
+pointer and for the B pointer and record. Each eviction therefore sees the
+state that every earlier message left and none that a later one wrote, which
+is the order of a bank that takes one message at a time. No hold or bypass
+depends on this state, and neither a release nor the end of a chain changes
+it. The B rule changes only which way of a full row is written, and every way
+of a full row is a legal victim. The pipeline model's reference table takes
+the pipeline's own choice, its write-back buffer, bypass and departure records
+treat every way alike, and its pointer already reaches every way. B therefore
+adds no order of reads, writes, departure records or releases that the A model
+leaves out. The message model has one way a bucket and makes no choice.
+
+This argument needs ``fpi_victim_select`` to choose from its current state in
+the finish stage and to update that state at the end of the same cycle. A
+choice moved a stage earlier, for example to shorten the path through the new
+chain compare, would read a state that the eviction ahead of it has not yet
+written. The record would then have to be added to the pipeline model.
+
+5. Results
 ==========
 
 The figures below are from one run of ``make model`` with four threads. The
@@ -185,6 +269,8 @@ pipeline   3,252,325   7,899,123   96 s
 Each fault run below switched on one wrong rule and was seen to fail on the
 property given. Faults 5 run at three lookups or two messages, because a
 progress failure is reported only after the whole state space is explored.
+The faults ref 1 to 3 are edited into copies of the reference model, whose
+self-check runs with ``--stepping b``.
 
 ========  ==============================================  =========================================
 Fault     Wrong rule                                      Failure
@@ -201,12 +287,26 @@ pipe 3    Write-back waits for a cycle without a read     Buffer bound
 pipe 4    Release clears its record in the finish stage   Record compare
 pipe 5    Write-back never takes its macro                Progress
 pipe 6    Write-back drops its entry                      Ownership
+ref 1     B never moves past the recorded way             Return to the recorded way
+ref 2     B moves past the recorded way for any chain     First visits
+ref 3     Only the record's own chain takes the record    Two chains alternating
 ========  ==============================================  =========================================
 
-5. Decisions and findings
+Neither Murphi model changed for the B stepping. A later run of ``make model
+STEPPING=b`` with two threads gave the states and rules of the table above,
+in 144 s for the protocol model and 113 s for the pipeline model. The
+reference model's self-check passed with ``--stepping a`` and ``--stepping
+b``, in about 0.5 s each, and each of the faults ref 1 to 3 made it fail. The
+A stepping was also compared once with the reference model as it was before
+the B rule was added. On 107,000 random lookups into three empty tables
+(413,641 kicks and 11,071 eviction records) both gave the same tables,
+eviction records, kick counts and pointers. The committed test vectors are
+unchanged, because they depend on chunking and fingerprints alone.
+
+6. Decisions and findings
 =========================
 
-5.1 Release stage
+6.1 Release stage
 -----------------
 
 A release carries no row, so the row hold never applies to it. With the
@@ -218,7 +318,7 @@ the release still sees the record and a probe behind it does not, with no
 extra hold. Records are written in the finish stage, and a probe of the same
 row one cycle behind is held.
 
-5.2 Last kick
+6.2 Last kick
 -------------
 
 The model follows the interface specification: the last kick installs its
@@ -227,7 +327,7 @@ architecture's section on operations and ordering instead sends the kicked
 entry itself to software. Both keep ownership, but the bench and the RTL must
 follow the interface specification.
 
-5.3 Write-back buffer
+6.3 Write-back buffer
 ---------------------
 
 With the write-back taking its macro in the cycle after it is formed, the
@@ -235,7 +335,7 @@ buffer never held more than one entry at a clock edge. The two-entry bound
 holds with margin. A buffer that keeps an entry until the edge after its write
 needs both places.
 
-5.4 Other choices
+6.4 Other choices
 -----------------
 
 The writer also settled the points below.
@@ -250,7 +350,16 @@ The writer also settled the points below.
 * With two chains the pipeline model could not show fault pipe 3, because at
   most two messages that write were in flight. It uses three chains.
 
-6. Bench cases
+6.5 B record
+------------
+
+The B record holds a chain and a way but no row. An eviction of the recorded
+way by another chain in any row of the bank takes the record, even when the
+entry that the recorded chain placed is still in its bucket. That chain can
+then evict its own entry on its next visit, as in A. Only the chain that holds
+the record is protected, and the reference model follows the rule as written.
+
+7. Bench cases
 ==============
 
 Each counterexample becomes a testbench case at full size, as listed below.

@@ -4,6 +4,8 @@
 # Reference model of chunking, fingerprints and index
 # ------------------------------------------------------------
 
+import argparse
+import itertools
 import random
 import sys
 
@@ -22,6 +24,8 @@ BANK_BITS    = 2
 WAYS         = 4
 BUCKETS      = 1 << BUCKET_BITS
 MAX_KICKS    = 32
+CHAINS       = 8
+STEPPINGS    = ("a", "b")
 
 CRC_A_POLY = 0x42F0E1EBA9EA3693
 CRC_B_POLY = 0xAD93D23594C935A9
@@ -193,16 +197,56 @@ class Scoreboard:
         del self.held[key]
 
 
-class CuckooTable:
-    """Placement model: four ways a bucket, rotating victim pointer per bank.
+class VictimSelect:
+    """Way that one bank evicts from a full bucket.
 
-    Chains run to completion one at a time, so it gives occupancy and
-    chain lengths, not the order of results in flight.
+    Both steppings rotate a pointer. The B stepping also keeps a record of
+    one chain and one way, and moves past that way when that chain finds
+    the pointer on it.
     """
 
-    def __init__(self):
+    def __init__(self, stepping="a"):
+        if stepping not in STEPPINGS:
+            raise ValueError(f"unknown stepping {stepping!r}")
+        self.stepping = stepping
+        self.pointer = 0
+        self.record_chain = 0
+        self.record_way = 0
+
+    def evict(self, chain):
+        way = self.pointer
+        if self.stepping == "b":
+            if chain == self.record_chain and way == self.record_way:
+                way = (way + 1) % WAYS
+            if chain == self.record_chain or way == self.record_way:
+                self.record_chain = chain
+                self.record_way = way
+        self.pointer = (way + 1) % WAYS
+        return way
+
+
+class Chain:
+    """Chain in flight: its slot, the bucket it is in and the entry it carries."""
+
+    def __init__(self, chain, bucket, victim):
+        self.chain = chain
+        self.bucket = bucket
+        self.victim = victim
+        self.kicks = 0
+
+
+class CuckooTable:
+    """Placement model: four ways a bucket, one victim select per bank.
+
+    lookup() runs each chain to completion before the next lookup, so it
+    gives occupancy and chain lengths, not the order of results in flight.
+    Its chain is slot 0, which the resolver takes when no other chain is in
+    flight. insert() and kick() let a caller interleave chains.
+    """
+
+    def __init__(self, stepping="a"):
         self.ways = [[None] * WAYS for _ in range(BUCKETS)]
-        self.pointer = {}
+        self.banks = [VictimSelect(stepping) for _ in range(1 << (SLICE_BITS + BANK_BITS))]
         self.kicks = 0
         self.evicted = []
 
@@ -217,41 +261,53 @@ class CuckooTable:
     def free(self, bucket):
         return sum(1 for entry in self.ways[bucket] if entry is None)
 
-    def install(self, bucket, entry):
+    def install(self, bucket, entry, chain=0):
         row = self.ways[bucket]
         for way in range(WAYS):
             if row[way] is None:
                 row[way] = entry
                 return None
         bank = bucket & ((1 << (SLICE_BITS + BANK_BITS)) - 1)
-        way = self.pointer.get(bank, 0)
-        self.pointer[bank] = (way + 1) % WAYS
+        way = self.banks[bank].evict(chain)
         victim = row[way]
         row[way] = entry
         return victim
 
-    def lookup(self, b1, tag, own_id):
-        found = self.find(b1, tag)
-        if found is not None:
-            return "duplicate", found
+    def insert(self, b1, tag, own_id, chain=0):
+        """Insert of a fingerprint that was not found, and the chain it starts."""
         b2 = alt_bucket(b1, tag)
         if self.free(b2) > self.free(b1):
             bucket, role = b2, 1
         else:
             bucket, role = b1, 0
-        victim = self.install(bucket, (tag, own_id, role))
-        kicks = 0
-        while victim is not None:
-            kicks += 1
-            self.kicks += 1
-            vtag, vid, vrole = victim
-            bucket = bucket ^ tag_hash(vtag)
-            victim = self.install(bucket, (vtag, vid, 1 - vrole))
-            if victim is not None and kicks == MAX_KICKS:
-                vtag, vid, vrole = victim
-                primary = bucket if vrole == 0 else bucket ^ tag_hash(vtag)
-                self.evicted.append((primary, vtag, vid))
-                break
+        victim = self.install(bucket, (tag, own_id, role), chain)
+        if victim is None:
+            return None
+        return Chain(chain, bucket, victim)
+
+    def kick(self, chain):
+        """One kick of a chain. False once the chain has ended."""
+        chain.kicks += 1
+        self.kicks += 1
+        tag, chunk_id, role = chain.victim
+        chain.bucket ^= tag_hash(tag)
+        victim = self.install(chain.bucket, (tag, chunk_id, 1 - role), chain.chain)
+        if victim is not None and chain.kicks == MAX_KICKS:
+            tag, chunk_id, role = victim
+            primary = chain.bucket if role == 0 else chain.bucket ^ tag_hash(tag)
+            self.evicted.append((primary, tag, chunk_id))
+            victim = None
+        chain.victim = victim
+        return victim is not None
+
+    def lookup(self, b1, tag, own_id, chain=0):
+        found = self.find(b1, tag)
+        if found is not None:
+            return "duplicate", found
+        started = self.insert(b1, tag, own_id, chain)
+        if started is not None:
+            while self.kick(started):
+                pass
         return "new", own_id
 
     def occupancy(self):
@@ -259,11 +315,152 @@ class CuckooTable:
 
 
 # ------------------------------------------------------------
+# Bucket pair of the chain checks
+# ------------------------------------------------------------
+
+PAIR_BUCKET = 0x123
+PAIR_HASH   = tag_hash(0x5A5)
+
+
+def pair_tag(number):
+    tag = (number + 1) << 13 | number << 26
+    return tag ^ tag_fold(tag) ^ PAIR_HASH
+
+
+def pair_bucket(number):
+    return PAIR_BUCKET if number % 2 == 0 else PAIR_BUCKET ^ PAIR_HASH
+
+
+def nine_in_one_pair(stepping, chain):
+    """Eight fingerprints fill the pair, and the ninth starts a chain of 32 kicks."""
+    table = CuckooTable(stepping)
+    for number in range(9):
+        table.lookup(pair_bucket(number), pair_tag(number), number, chain)
+    return table
+
+
+def revisit(stepping, away):
+    """Chain 1 makes `away` kicks (an odd number) from the first bucket of the
+    pair, three other chains evict in that bank, and chain 1 comes back.
+    Gives the IDs of the entry that chain 1 placed there on its last visit,
+    of the entry in the way after it, and of the entry that the return
+    displaces."""
+    table = CuckooTable(stepping)
+    for number in range(8):
+        table.lookup(pair_bucket(number), pair_tag(number), number, 1)
+    started = table.insert(PAIR_BUCKET, pair_tag(8), 8, 1)
+    placed = 8
+    for kick in range(1, away + 1):
+        carried = started.victim[1]
+        table.kick(started)
+        if kick % 2 == 0:
+            placed = carried
+
+    # Chains 2 to 4 evict in other rows of the same bank
+    for other in range(1, WAYS):
+        bucket = PAIR_BUCKET + (other << (SLICE_BITS + BANK_BITS))
+        for way in range(WAYS):
+            table.install(bucket, (other, 100 + WAYS * other + way, 0))
+        table.install(bucket, (other, 200 + other, 0), 1 + other)
+
+    ids = [entry[1] for entry in table.ways[PAIR_BUCKET]]
+    after = ids[(ids.index(placed) + 1) % WAYS]
+    if table.kick(started):
+        displaced = started.victim[1]
+    else:
+        displaced = table.evicted[-1][2]
+    return placed, after, displaced
+
+
+# ------------------------------------------------------------
 # Self-checks
 # ------------------------------------------------------------
 
 
-def self_check():
+def victim_ways(stepping, chains):
+    """Ways that one bank evicts after rst_n, one for each chain given."""
+    select = VictimSelect(stepping)
+    return [select.evict(chain) for chain in chains]
+
+
+def report(name, bad):
+    if bad:
+        print(f"FAIL {name}: {len(bad)} cases, first {bad[0]}")
+    return 1 if bad else 0
+
+
+def stepping_check():
+    failures = 0
+
+    # Chain c evicts way p, three other chains evict the next three ways,
+    # and c comes back with the pointer on p again
+    bad = []
+    for c in range(1, CHAINS):
+        others = [chain for chain in range(CHAINS) if chain != c]
+        for p in range(WAYS):
+            for between in itertools.product(others, repeat=WAYS - 1):
+                chains = [c] * (p + 1) + list(between) + [c]
+                ways_a = victim_ways("a", chains)
+                ways_b = victim_ways("b", chains)
+                if ways_a[:-1] != ways_b[:-1] or ways_a[-1] != p or ways_b[-1] != (p + 1) % WAYS:
+                    bad.append((chains, ways_a, ways_b))
+    failures += report("return to the recorded way", bad)
+
+    # A chain's return displaces the entry it placed in A and the next
+    # way's in B, both for its next kick and for the eviction of a 32nd
+    for away in (1, MAX_KICKS - 1):
+        placed, after, displaced_a = revisit("a", away)
+        placed_b, after_b, displaced_b = revisit("b", away)
+        if (placed, after) != (placed_b, after_b) or displaced_a != placed or displaced_b != after:
+            print(f"FAIL return after {away} kicks: placed {placed}, after it {after}, "
+                  f"A displaces {displaced_a}, B displaces {displaced_b}")
+            failures += 1
+
+    # First visits agree, unless chain 0 evicts first after rst_n
+    bad = []
+    for chains in itertools.permutations(range(CHAINS)):
+        same = victim_ways("a", chains) == victim_ways("b", chains)
+        if same != (chains[0] != 0):
+            bad.append(chains)
+    failures += report("first visits", bad)
+    if victim_ways("a", [0]) != [0] or victim_ways("b", [0]) != [1]:
+        print("FAIL chain 0 after rst_n")
+        failures += 1
+
+    # Two chains alternating agree, and only the first holds the record
+    bad = []
+    for c in range(1, CHAINS):
+        for d in range(CHAINS):
+            if d == c:
+                continue
+            select = VictimSelect("b")
+            ways_b = [select.evict(chain) for chain in [c, d] * 8]
+            if ways_b != victim_ways("a", [c, d] * 8) or select.record_chain != c:
+                bad.append((c, d))
+    failures += report("two chains alternating", bad)
+
+    # Chain 2 takes chain 0's record by evicting its way, in any row, so
+    # chain 0 evicts that way on its return
+    chains = [0] + [2] * WAYS + [3] * (WAYS - 1) + [0]
+    if victim_ways("b", chains) != [1, 2, 3, 0, 1, 2, 3, 0, 1]:
+        print("FAIL record taken by another chain")
+        failures += 1
+
+    # A chain that alternates between two banks agrees, except chain 0
+    # from rst_n
+    chain_1 = nine_in_one_pair("a", 1), nine_in_one_pair("b", 1)
+    chain_0 = nine_in_one_pair("a", 0), nine_in_one_pair("b", 0)
+    if chain_1[0].ways != chain_1[1].ways or chain_1[0].evicted != chain_1[1].evicted:
+        print("FAIL one chain between two banks differs")
+        failures += 1
+    if chain_0[0].evicted == chain_0[1].evicted:
+        print("FAIL chain 0 from rst_n gives A's eviction")
+        failures += 1
+
+    return failures
+
+
+def self_check(stepping="a"):
     rng = random.Random(1)
     failures = 0
 
@@ -304,13 +501,7 @@ def self_check():
         failures += 1
 
     # Nine fingerprints of one bucket pair: one chain of 32 kicks, one eviction
-    table = CuckooTable()
-    pair_hash = tag_hash(0x5A5)
-    for number in range(9):
-        tag = (number + 1) << 13 | number << 26
-        tag ^= tag_fold(tag) ^ pair_hash
-        bucket = 0x123 if number % 2 == 0 else 0x123 ^ pair_hash
-        table.lookup(bucket, tag, number)
+    table = nine_in_one_pair(stepping, 0)
     if table.kicks != MAX_KICKS or len(table.evicted) != 1 or table.occupancy() != 8:
         print(f"FAIL nine in one pair: {table.kicks} kicks, {len(table.evicted)} evicted")
         failures += 1
@@ -320,10 +511,13 @@ def self_check():
         print("FAIL scoreboard lookup")
         failures += 1
 
-    return failures
+    return failures + stepping_check()
 
 
 if __name__ == "__main__":
-    count = self_check()
-    print("fpi_ref self-check", "PASS" if count == 0 else f"FAIL ({count})")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stepping", choices=STEPPINGS, default="a")
+    stepping = parser.parse_args().stepping
+    count = self_check(stepping)
+    print(f"fpi_ref self-check, stepping {stepping.upper()}:", "PASS" if count == 0 else f"FAIL ({count})")
     sys.exit(1 if count else 0)

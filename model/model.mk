@@ -7,11 +7,12 @@ MODEL_SOURCE  := model
 MODEL_BUILD   := build/model
 MODEL_THREADS := 4
 MODELS        := protocol pipeline
+STEPPING      ?= a
 
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection off --colour off
 MODEL_CFLAGS  := -O2 -mcx16
 
-.PHONY: model model-faults model-tools
+.PHONY: model model-faults model-tools model-ref
 
 # The Murphi compiler comes from the Debian package of that name
 model-tools:
@@ -22,7 +23,7 @@ model-tools:
 # ------------------------------------------------------------
 
 # A verdict counts only when the verifier exits 0 and prints its pass line
-model: $(MODELS:%=$(MODEL_BUILD)/%.pass)
+model: $(MODELS:%=$(MODEL_BUILD)/%.pass) model-ref
 
 $(MODEL_BUILD)/%.pass: $(MODEL_SOURCE)/%.m | model-tools
 	@mkdir -p $(MODEL_BUILD)
@@ -33,6 +34,15 @@ $(MODEL_BUILD)/%.pass: $(MODEL_SOURCE)/%.m | model-tools
 	grep -q "No error found" $(MODEL_BUILD)/$*.log
 	@grep "rules fired" $(MODEL_BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*/$*: /'
 	touch $@
+
+# ------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------
+
+# Both steppings' victim select is compared on every run. STEPPING picks
+# the stepping of the table checks.
+model-ref:
+	python3 $(MODEL_SOURCE)/fpi_ref.py --stepping $(STEPPING)
 
 # ------------------------------------------------------------
 # Fault runs
@@ -62,7 +72,17 @@ pipeline-6_EXPECT := invariant "no entry lost or duplicated" failed
 protocol-5_SIZE   := s/^  LOOKUPS     : 5;/  LOOKUPS     : 3;/
 pipeline-5_SIZE   := s/^  MESSAGES   : 5;/  MESSAGES   : 2;/
 
-model-faults: $(MODEL_FAULTS:%=$(MODEL_BUILD)/fault-%.caught)
+REF_FAULTS   := 1 2 3
+
+ref-1_EDIT   := s/if chain == self.record_chain and way == self.record_way:/if False:/
+ref-1_EXPECT := FAIL return to the recorded way
+ref-2_EDIT   := s/if chain == self.record_chain and way == self.record_way:/if way == self.record_way:/
+ref-2_EXPECT := FAIL first visits
+ref-3_EDIT   := s/if chain == self.record_chain or way == self.record_way:/if chain == self.record_chain:/
+ref-3_EXPECT := FAIL two chains alternating
+
+model-faults: $(MODEL_FAULTS:%=$(MODEL_BUILD)/fault-%.caught) \
+              $(REF_FAULTS:%=$(MODEL_BUILD)/ref-fault-%.caught)
 
 $(MODEL_BUILD)/fault-%.caught: MODEL_NAME = $(word 1,$(subst -, ,$*))
 $(MODEL_BUILD)/fault-%.caught: FAULT_NUMBER = $(word 2,$(subst -, ,$*))
@@ -80,4 +100,18 @@ $(MODEL_BUILD)/fault-%.caught: $(MODEL_SOURCE)/protocol.m $(MODEL_SOURCE)/pipeli
 	grep -q "error(s) found" $(MODEL_BUILD)/fault-$*.log
 	grep -q -F '$($*_EXPECT)' $(MODEL_BUILD)/fault-$*.log
 	@echo 'fault $*: caught, $($*_EXPECT)'
+	touch $@
+
+# Each wrong B victim select is edited into a copy of the reference model,
+# whose self-check must then fail with the line given
+$(MODEL_BUILD)/ref-fault-%.caught: $(MODEL_SOURCE)/fpi_ref.py
+	@mkdir -p $(MODEL_BUILD)
+	rm -f $@
+	sed -e '$(ref-$*_EDIT)' $< > $(MODEL_BUILD)/ref-fault-$*.py
+	! cmp -s $< $(MODEL_BUILD)/ref-fault-$*.py
+	if python3 $(MODEL_BUILD)/ref-fault-$*.py --stepping b > $(MODEL_BUILD)/ref-fault-$*.log 2>&1; then \
+	  echo "fault ref-$* was not caught"; exit 1; \
+	fi
+	grep -q -F '$(ref-$*_EXPECT)' $(MODEL_BUILD)/ref-fault-$*.log
+	@echo 'fault ref-$*: caught, $(ref-$*_EXPECT)'
 	touch $@
