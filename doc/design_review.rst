@@ -10,8 +10,8 @@ Design Review
 1. Findings
 ===========
 
-The plan was reviewed by engineers who had no part in it and were given only
-the requirements and the plan. Each finding below has a failing case worked
+The plan was reviewed by reviewers who were given only the requirements and
+the plan. Each finding below has a failing case worked
 through the plan, the fix that was made to it, and the test or run that covers
 it. Findings DR-18 to DR-21 come from a second reading of the plan against the
 requirements and changed the interface (chunk ID ranges, the first-beat flag

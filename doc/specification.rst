@@ -75,6 +75,17 @@ Unit                         Change and reason
                              does not allow (testbench case ``mask_read``,
                              design review item DR-22). The response now
                              holds the value that was served.
+``fpi_slice`` (synthesis)    Registers that share an enable are clock gated,
+                             which the requirements ask for and the frozen
+                             slice lacked. The routed slice's cells fell from
+                             37,912 to about 29,600 (section 3).
+``fpi_victim_select``        The chain of the message in the read stage
+                             (``next_chain``) is an input, unused in A. The B
+                             stepping chooses its way a cycle ahead from it,
+                             because A's victim path from the pointer to the
+                             response register had 0 to 15 ps to spare at SS
+                             and B's chain compare in that path would have
+                             missed by about 150 ps.
 ===========================  ==================================================
 
 2. Units
@@ -292,6 +303,16 @@ inside a slice. The four macro clocks of a bank pass one clock gate, enabled
 for a read, a write-back or the init sweep, because the macro's view charges
 every clock edge.
 
+Inside the slice, registers that share an enable are clock gated by synthesis
+(922 ``ICGx1`` gates for 5,385 register bits in ``slice_route_7``), and each
+gate's test enable is ``scan_en``, so that shift clocks every flop. The victim
+select keeps its hold multiplexers, so that the B stepping's registers join an
+existing clock leaf. The top's registers are not gated. Synthesis refuses to
+gate behind the resets while they are bounded as asynchronous inputs, and with
+the resets timed it gave 1,293 gates, whose branches the tree builder does not
+balance below the top's clock trunk: the top's mean register arrival rose from
+582 ps to 746 ps at SS and its placement from -65.7 ps to -153.7 ps.
+
 A reset of one domain affects only that domain. The configuration that the
 index uses is held in the ``clk`` domain, so ``rst_n`` returns it to its
 defaults and ``presetn`` leaves it alone. Each reset is synchronized to its own
@@ -438,7 +459,9 @@ channel widths, pin sides, macro orientation, routing layers).
 
 In the A stepping a bank evicts the way that a rotating pointer names. In the B
 stepping it skips the way that it filled on the same chain's previous visit,
-which costs about 25 gates and five flops (chain ID and way) a bank. B is a
+which costs about 45 gates and seven flops a bank (the record's chain ID and
+way, and the way for the next eviction, chosen a cycle ahead so that the
+victim's read starts from a register as in A). B is a
 script on the routed A slice, with the RTL change as a patch in ``eco/`` on
 ``fpi_victim_select.sv``, and it is proved equivalent to the patched RTL. The
 clock tree, macros, pins and top stay frozen, and at most 300 cells a slice are
