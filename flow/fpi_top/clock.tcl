@@ -141,6 +141,83 @@ proc add_pin_buffer {iterm master_name index} {
   $iterm connect $net
 }
 
+# A sink later than its target by more than the tolerance, and not mended by
+# taking buffers out of a chain of its own, is driven instead through a new
+# buffer beside it from an earlier net of the tree. The nearby nets that
+# arrive early enough are tried, nearest first, and the one that brings the
+# sink closest to its target stays.
+proc graft_sink {iterm pin target tolerance buffer_master} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set inst  [$iterm getInst]
+  lassign [$iterm getAvgXY] found sink_x sink_y
+
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq [$iterm getNet]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    if {$arrival eq "" || $arrival > $target - 15 || $arrival < $target - 120} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
+    if {$distance < 150} {
+      lappend candidates [list $distance $net]
+    }
+  }
+
+  set old_net [$iterm getNet]
+  set best_error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+  set best_net $old_net
+  set name [$inst getName]_clock_graft
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+  set graft_net [odb::dbNet_create $block ${name}_net]
+  $graft_net setSigType CLOCK
+  $buffer setLocation $sink_x $sink_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $graft_net
+  $iterm disconnect
+  $iterm connect $graft_net
+
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+    set net [lindex $candidate 1]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+  }
+
+  [$buffer findITerm A] disconnect
+  if {$best_net eq $old_net} {
+    $iterm disconnect
+    $iterm connect $old_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $graft_net
+    estimate_parasitics -placement
+    return 0
+  }
+  [$buffer findITerm A] connect $best_net
+  estimate_parasitics -placement
+  puts [format "%s: grafted onto %s, %.1f ps" [get_full_name $pin] [$best_net getName] \
+          [get_property $pin arrival_max_rise]]
+  return 1
+}
+
 proc exclusive_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
@@ -195,6 +272,9 @@ proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
       incr removed
       estimate_parasitics -placement
     }
+    if {[pin_arrival $pin] > $target + $tolerance} {
+      graft_sink $clock_pin [get_pins $pin] $target $tolerance $pad_buffer
+    }
     set added 0
     while {[pin_arrival $pin] < $target - $tolerance && $added < 6} {
       add_pin_buffer $clock_pin $pad_buffer $added
@@ -209,6 +289,8 @@ proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
   # more than the tolerance loses buffers from it
   set mean [expr {$total / $count}]
   set trimmed 0
+  set grafted 0
+  set still_late {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set name [get_full_name $pin]
     if {[string match u_slice_* $name]} continue
@@ -219,8 +301,19 @@ proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
       incr trimmed
       estimate_parasitics -placement
     }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $mean + 3 * $tolerance} {
+      lappend still_late [list $arrival $name $pin]
+    }
   }
-  puts "late registers: $trimmed buffers taken out"
+
+  # The latest of those still late are grafted, at most sixteen
+  foreach entry [lrange [lsort -real -decreasing -index 0 $still_late] 0 15] {
+    lassign $entry arrival name pin
+    set iterm [[ord::get_db_block] findITerm $name]
+    incr grafted [graft_sink $iterm $pin $mean $tolerance $pad_buffer]
+  }
+  puts "late registers: $trimmed buffers taken out, $grafted grafted"
   detailed_placement
 }
 
