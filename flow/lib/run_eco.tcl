@@ -225,8 +225,9 @@ eco_stitch $new_registers
 # Placement
 # ------------------------------------------------------------
 
-# Each new cell starts at the middle of the cells that it connects, and only
-# new cells move when the rows are legalised
+# Each new cell starts at the anchor of the patch register nearest to it in
+# the netlist, so that a unit's patch stays together, and only new cells move
+# when the rows are legalised
 set live_added {}
 array set is_added {}
 foreach inst $added_insts name $added_names {
@@ -235,14 +236,18 @@ foreach inst $added_insts name $added_names {
     set is_added($inst) 1
   }
 }
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach inst $live_added {
-    if {[$inst findITerm CLK] ne "NULL"} {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    set count 0
+
+array set anchor_of {}
+set front {}
+foreach entry $eco_registers {
+  set name [lindex $entry 0]
+  set inst $register($name)
+  set anchor_of($inst) [eco_anchor $name]
+  lappend front $inst
+}
+while {[llength $front] > 0} {
+  set next_front {}
+  foreach inst $front {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -250,20 +255,21 @@ for {set pass 0} {$pass < 3} {incr pass} {
       }
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
-        if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
-          continue
+        if {[info exists is_added($other_inst)] && ![info exists anchor_of($other_inst)]} {
+          set anchor_of($other_inst) $anchor_of($inst)
+          lappend next_front $other_inst
         }
-        lassign [$other_inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
       }
     }
-    if {$count > 0} {
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    }
-    $inst setPlacementStatus PLACED
   }
+  set front $next_front
+}
+foreach inst $live_added {
+  if {![info exists anchor_of($inst)]} {
+    error "no patch register reaches [$inst getName]"
+  }
+  $inst setLocation {*}[$anchor_of($inst) getLocation]
+  $inst setPlacementStatus PLACED
 }
 
 set locked {}
@@ -278,6 +284,49 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
+
+# The patch's cells come with the sizes of their own synthesis, far from the
+# registers that they read, so slew, setup and hold are repaired on
+# estimated wires. Cells that repair adds or resizes are routed anew.
+array set master_before {}
+array set place_before {}
+foreach inst [$block getInsts] {
+  set master_before($inst) [[$inst getMaster] getName]
+  set place_before($inst) [$inst getLocation]
+}
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+set repaired {}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![info exists master_before($inst)]} {
+    lappend repaired $inst
+    lappend live_added $inst
+    continue
+  }
+  if {$master_before($inst) ne [[$inst getMaster] getName]} {
+    lappend repaired $inst
+  }
+  if {![info exists is_added($inst)] && $place_before($inst) ne [$inst getLocation]} {
+    incr moved
+  }
+}
+foreach inst $repaired {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      note_net $net
+    }
+  }
+}
 global_connect
 
 # ------------------------------------------------------------
@@ -315,6 +364,8 @@ check_placement
 set record [open $build_dir/eco_cells.rpt w]
 puts $record "added      [llength $live_added]"
 puts $record "removed    [expr {[llength $removed] - $removed_patch}]"
+puts $record "repaired   [llength $repaired]"
+puts $record "moved      $moved"
 puts $record "registers  [llength $new_registers]"
 puts $record "nets       [llength $touched]"
 foreach inst $live_added {
