@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
 set changed_nets {}
 set added_insts  {}
 
+# Nets are noted by name, since repair may remove some of them
 proc note_net {net} {
-  lappend ::changed_nets $net
+  lappend ::changed_nets [$net getName]
   return $net
 }
 
@@ -292,6 +293,10 @@ check_placement
 # The patch's cells come with the sizes of their own synthesis, far from the
 # registers that they read, so slew, setup and hold are repaired on
 # estimated wires. Cells that repair adds or resizes are routed anew.
+array set added_name {}
+foreach inst $live_added {
+  set added_name([$inst getName]) 1
+}
 array set master_before {}
 array set place_before {}
 foreach inst [$block getInsts] {
@@ -309,7 +314,7 @@ set moved 0
 foreach inst [$block getInsts] {
   if {![info exists master_before($inst)]} {
     lappend repaired $inst
-    lappend live_added $inst
+    set added_name([$inst getName]) 1
     continue
   }
   if {$master_before($inst) ne [[$inst getMaster] getName]} {
@@ -317,6 +322,12 @@ foreach inst [$block getInsts] {
   }
   if {![info exists is_added($inst)] && $place_before($inst) ne [$inst getLocation]} {
     incr moved
+  }
+}
+set live_added {}
+foreach inst [$block getInsts] {
+  if {[info exists added_name([$inst getName])]} {
+    lappend live_added $inst
   }
 }
 foreach inst $repaired {
@@ -335,7 +346,11 @@ global_connect
 
 # Nets left without pins go, and every other changed net is routed anew
 set touched {}
-foreach net [lsort -unique $changed_nets] {
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
     continue
