@@ -20,7 +20,7 @@ PLACE_TCL     := $(addprefix flow/lib/,setup.tcl read_design.tcl scan.tcl report
                    run_place.tcl save.tcl)
 CTS_TCL       := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl run_cts.tcl save.tcl)
 ROUTE_TCL     := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl trim_hold.tcl run_route.tcl save.tcl \
-                   extract.tcl)
+                   extract.tcl close_timing.tcl)
 HOOKS         := $(wildcard tools/hooks/*.tcl)
 
 .PHONY: FORCE libs synth floorplan place abstract images \

@@ -48,6 +48,10 @@ detailed_route -output_drc $build_dir/route_drc.rpt \
                -verbose 1
 run_hook route
 
+# Setup is repaired past zero by this much on sign-off's extraction
+set close_setup_margin 3
+source flow/lib/close_timing.tcl
+
 # A copy before fill, to go on from by hand after a failure in a later step
 write_db $build_dir/route_unfilled.odb
 
