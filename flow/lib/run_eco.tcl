@@ -290,9 +290,11 @@ check_placement
 # Repair
 # ------------------------------------------------------------
 
-# The patch's cells come with the sizes of their own synthesis, far from the
-# registers that they read, so slew, setup and hold are repaired on
-# estimated wires. Cells that repair adds or resizes are routed anew.
+# The patch's cells come with the sizes of their own synthesis, far from some
+# registers that they read. Setup is repaired on estimated wires only where
+# it misses by more than the floor, which the patch's paths alone do, and
+# hold where it misses. Only cells that repair adds or resizes move.
+set eco_setup_floor -40
 array set added_name {}
 foreach inst $live_added {
   set added_name([$inst getName]) 1
@@ -304,10 +306,20 @@ foreach inst [$block getInsts] {
   set place_before($inst) [$inst getLocation]
 }
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_floor
+repair_timing -hold -hold_margin 0
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists master_before($inst)] && $master_before($inst) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 set repaired {}
 set moved 0
