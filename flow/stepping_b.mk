@@ -31,7 +31,17 @@ $(B_TREE)/patched: $(B_TREE)/rtl.stamp
 	@patch -s -p1 -d $(B_TREE) < eco/stepping_b.patch
 	@touch $@
 
-rtl-b: $(B_TREE)/patched
+# Design descriptions for sign-off: A's, with the patched file and the bench
+# told the stepping
+$(B_TREE)/fpi_slice.json: designs/fpi_slice.json scripts/stepping_design.py $(B_TREE)/patched
+	@python3 scripts/stepping_design.py $< --patched rtl/fpi_victim_select.sv \
+	    --tree $(B_TREE) --define STEPPING_B -o $@
+
+$(B_TREE)/fpi_top.json: design.json scripts/stepping_design.py $(B_TREE)/patched
+	@python3 scripts/stepping_design.py $< --patched rtl/fpi_victim_select.sv \
+	    --tree $(B_TREE) --define STEPPING_B -o $@
+
+rtl-b: $(B_TREE)/patched $(B_TREE)/fpi_slice.json $(B_TREE)/fpi_top.json
 
 # ------------------------------------------------------------
 # Slice
@@ -111,4 +121,4 @@ $(B_TOP)/fpi_top.gds: $(BUILD)/fpi_top/route.odb $(B_SLICE)/fpi_slice.gds script
 
 gds-fpi_top_b: $(B_TOP)/fpi_top.gds
 
-stepping-b: gds-fpi_slice_b abstract-fpi_slice_b gds-fpi_top_b
+stepping-b: rtl-b gds-fpi_slice_b abstract-fpi_slice_b gds-fpi_top_b
