@@ -13,17 +13,37 @@ write_def $build_dir/close_start.def
 extract_routed $build_dir/close_start.def $build_dir/close_start.spef
 
 array set master_before {}
+array set nets_before {}
 foreach inst [$block getInsts] {
   set master_before($inst) [[$inst getMaster] getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  set nets_before([$inst getName]) $nets
 }
 
+# Hold buffers that a path missing setup on these wires does not need go
+# first, then setup and hold are repaired
 global_route -start_incremental -allow_congestion
+trim_hold_buffers $hold_margin {func shift}
 repair_timing -setup -setup_margin $close_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 set changed {}
+array set present {}
+foreach inst [$block getInsts] {
+  set present([$inst getName]) 1
+}
+foreach name [array names nets_before] {
+  if {![info exists present($name)]} {
+    lappend changed {*}$nets_before($name)
+  }
+}
 foreach inst [$block getInsts] {
   if {[info exists master_before($inst)] && $master_before($inst) eq [[$inst getMaster] getName]} {
     continue
