@@ -294,7 +294,7 @@ check_placement
 # registers that they read. Setup is repaired on estimated wires only where
 # it misses by more than the floor, which the patch's paths alone do, and
 # hold where it misses. Only cells that repair adds or resizes move.
-set eco_setup_floor -40
+set ::eco_setup_floor -40
 array set added_name {}
 foreach inst $live_added {
   set added_name([$inst getName]) 1
@@ -306,8 +306,7 @@ foreach inst [$block getInsts] {
   set place_before($inst) [$inst getLocation]
 }
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $eco_setup_floor
-repair_timing -hold -hold_margin 0
+run_hook eco_repair
 set locked {}
 foreach inst [$block getInsts] {
   if {[info exists master_before($inst)] && $master_before($inst) eq [[$inst getMaster] getName]
