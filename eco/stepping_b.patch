@@ -1,6 +1,6 @@
 --- a/rtl/fpi_victim_select.sv
 +++ b/rtl/fpi_victim_select.sv
-@@ -7,26 +7,62 @@
+@@ -7,26 +7,54 @@
    input  logic       clk,
    input  logic       rst_n,
    input  logic       evict,
@@ -19,53 +19,46 @@
 +  logic [1:0] record_way;
 +  logic [1:0] way_ahead;
 +
++  logic [1:0] pointer_next;
++  logic [2:0] record_chain_next;
++  logic [1:0] record_way_next;
++
 +  // A chain that comes back skips the way that it filled on its last visit.
 +  // The way is chosen a cycle ahead, from the chain that enters the finish
 +  // stage next, so the victim's read starts from a register as in A.
 +  assign way = way_ahead;
 +
-+  // State after an eviction, and the way ahead with and without one. The
-+  // late evict only chooses between them.
-+  logic       record_kept;
-+  logic [1:0] pointer_evicted;
-+  logic [2:0] chain_evicted;
-+  logic [1:0] way_evicted;
-+  logic [1:0] ahead_evicted;
-+  logic [1:0] ahead_held;
-+
-+  assign record_kept     = (chain != record_chain) & (way_ahead != record_way);
-+  assign pointer_evicted = way_ahead + 1'b1;
-+  assign chain_evicted   = record_kept ? record_chain : chain;
-+  assign way_evicted     = record_kept ? record_way : way_ahead;
-+
 +  always_comb begin
-+    if ((next_chain == chain_evicted) & (pointer_evicted == way_evicted)) begin
-+      ahead_evicted = pointer_evicted + 1'b1;
-+    end else begin
-+      ahead_evicted = pointer_evicted;
-+    end
-+    if ((next_chain == record_chain) & (pointer == record_way)) begin
-+      ahead_held = pointer + 1'b1;
-+    end else begin
-+      ahead_held = pointer;
++    pointer_next      = pointer;
++    record_chain_next = record_chain;
++    record_way_next   = record_way;
++    if (evict) begin
++      pointer_next = way_ahead + 1'b1;
++      if ((chain == record_chain) | (way_ahead == record_way)) begin
++        record_chain_next = chain;
++        record_way_next   = way_ahead;
++      end
 +    end
 +  end
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      pointer <= '0;
+-    end else if (evict) begin
+-      pointer <= pointer + 1'b1;
 +      pointer      <= '0;
 +      record_chain <= '0;
 +      record_way   <= '0;
 +      way_ahead    <= '0;
-     end else if (evict) begin
--      pointer <= pointer + 1'b1;
-+      pointer      <= pointer_evicted;
-+      record_chain <= chain_evicted;
-+      record_way   <= way_evicted;
-+      way_ahead    <= ahead_evicted;
 +    end else begin
-+      way_ahead    <= ahead_held;
++      pointer      <= pointer_next;
++      record_chain <= record_chain_next;
++      record_way   <= record_way_next;
++      if ((next_chain == record_chain_next) & (pointer_next == record_way_next)) begin
++        way_ahead <= pointer_next + 1'b1;
++      end else begin
++        way_ahead <= pointer_next;
++      end
      end
    end
  

@@ -287,6 +287,77 @@ foreach inst $locked {
 check_placement
 
 # ------------------------------------------------------------
+# Source buffers
+# ------------------------------------------------------------
+
+# A register far from the patch drives the patch's loads through a buffer
+# beside it, so that the register sees a short stub and the buffer the long
+# wire
+set eco_source_buffer BUFx4_ASAP7_75t_R
+set eco_source_reach  15
+set source_buffers 0
+set buffer_master [$db findMaster $eco_source_buffer]
+set sources {}
+foreach entry $eco_cells {
+  foreach {pin reference} [lindex $entry 2] {
+    if {[lindex $reference 0] eq "register"} {
+      lappend sources [lrange $reference 1 2]
+    }
+  }
+}
+foreach source [lsort -unique $sources] {
+  lassign $source name pin
+  set flop $register($name)
+  if {[info exists is_added($flop)]} {
+    continue
+  }
+  set net [output_net $flop $pin]
+  lassign [$flop getLocation] flop_x flop_y
+  set patch_loads {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[info exists is_added($inst)] && [$iterm isInputSignal]} {
+      lappend patch_loads $iterm
+      lassign [$inst getLocation] x y
+      if {abs($x - $flop_x) + abs($y - $flop_y) > $eco_source_reach * [$block getDbUnitsPerMicron]} {
+        set far 1
+      }
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master eco_source_buffer_$source_buffers]
+  set buffered [odb::dbNet_create $block eco_source_net_$source_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $patch_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  $buffer setLocation $flop_x $flop_y
+  $buffer setPlacementStatus PLACED
+  set is_added($buffer) 1
+  lappend live_added $buffer
+  note_net $net
+  note_net $buffered
+  incr source_buffers
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_added($inst)]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: $source_buffers registers drive the patch through a buffer"
+
+# ------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------
 
