@@ -11,3 +11,6 @@ repair_timing -setup -setup_margin $::eco_setup_floor \
               -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
               -few_cells
 repair_timing -hold -hold_margin 0 -hold_missed_only
+
+# The report that follows reads the library's tables alone, as sign-off does
+set_signoff_aim -placed
