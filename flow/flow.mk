@@ -21,7 +21,8 @@ PLACE_TCL     := $(addprefix flow/lib/,setup.tcl read_design.tcl scan.tcl report
 CTS_TCL       := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl run_cts.tcl save.tcl)
 ROUTE_TCL     := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl trim_hold.tcl run_route.tcl save.tcl \
                    extract.tcl close_timing.tcl)
-HOOKS         := $(wildcard tools/hooks/*.tcl)
+# The ECO's own hook stays out of the stamps of the A stages
+HOOKS         := $(filter-out tools/hooks/eco_repair.tcl,$(wildcard tools/hooks/*.tcl))
 
 .PHONY: FORCE libs synth floorplan place abstract images \
         synth-fpi_slice floorplan-fpi_slice place-fpi_slice abstract-fpi_slice images-fpi_slice \

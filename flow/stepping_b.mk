@@ -72,7 +72,7 @@ $(B_SLICE)/patch.tcl: $(B_SLICE)/synth.v scripts/eco_cone.py
 	    --nets '*u_bank.victim_way*' --prefix eco_b_ -o $@
 
 $(B_SLICE)/route.stamp: FORCE $(BUILD)/fpi_slice/route.odb $(B_SLICE)/patch.tcl
-	$(call stamp,$(BUILD)/fpi_slice/route.odb $(B_SLICE)/patch.tcl constraints/fpi_slice.sdc $(ECO_TCL) flow/fpi_slice/setup.tcl)
+	$(call stamp,$(BUILD)/fpi_slice/route.odb $(B_SLICE)/patch.tcl constraints/fpi_slice.sdc $(ECO_TCL) $(HOOKS) tools/hooks/eco_repair.tcl flow/fpi_slice/setup.tcl)
 
 $(B_SLICE)/route.odb: $(B_SLICE)/route.stamp
 	@echo "ECO of fpi_slice, B stepping"
