@@ -294,7 +294,7 @@ check_placement
 # beside it, so that the register sees a short stub and the buffer the long
 # wire
 set eco_source_buffer BUFx4_ASAP7_75t_R
-set eco_source_reach  15
+set eco_source_reach  30
 set source_buffers 0
 set buffer_master [$db findMaster $eco_source_buffer]
 set sources {}
@@ -361,11 +361,10 @@ puts "eco: $source_buffers registers drive the patch through a buffer"
 # Repair
 # ------------------------------------------------------------
 
-# The patch's cells come with the sizes of their own synthesis, far from some
-# registers that they read. Setup is repaired on estimated wires only where
-# it misses by more than the floor, which the patch's paths alone do, and
-# hold where it misses. Only cells that repair adds or resizes move.
-set ::eco_setup_floor -40
+# The patch's cells come with the sizes of their own synthesis. Setup is
+# repaired on estimated wires past the floor, and hold where it misses. Only
+# cells that repair adds or resizes move.
+set ::eco_setup_floor 0
 array set added_name {}
 foreach inst $live_added {
   set added_name([$inst getName]) 1
