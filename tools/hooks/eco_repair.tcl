@@ -3,9 +3,8 @@
 # Layout hook: repair of an ECO patch's paths
 # ------------------------------------------------------------
 
-# Only the patch's paths miss by more than the floor. Cells are sized up and
-# buffered there, and nothing is sized down, swapped in threshold, moved or
-# rebuilt elsewhere.
+# Cells on failing paths are sized up and buffered, and nothing is sized
+# down, swapped in threshold, moved or rebuilt.
 repair_timing -setup -setup_margin $::eco_setup_floor \
               -skip_size_down -skip_vt_swap -skip_cell_moves -skip_placing_again \
               -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
