@@ -375,8 +375,20 @@ foreach inst [$block getInsts] {
   set master_before($inst) [[$inst getMaster] getName]
   set place_before($inst) [$inst getLocation]
 }
+
+# Repair may change only the patch's own cells
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {![info exists is_added($inst)] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend untouchable $inst
+  }
+}
 estimate_parasitics -placement
 run_hook eco_repair
+foreach inst $untouchable {
+  $inst setDoNotTouch 0
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[info exists master_before($inst)] && $master_before($inst) eq [[$inst getMaster] getName]
