@@ -294,7 +294,7 @@ check_placement
 # beside it, so that the register sees a short stub and the buffer the long
 # wire
 set eco_source_buffer BUFx4_ASAP7_75t_R
-set eco_source_reach  30
+set eco_source_reach  40
 set source_buffers 0
 set buffer_master [$db findMaster $eco_source_buffer]
 set sources {}
