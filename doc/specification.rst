@@ -91,9 +91,30 @@ Unit                         Change and reason
 2. Units
 ========
 
-The table below lists the RTL modules, one per file. The planned size is about
-35,000 cells a slice and about 34,000 cells of the top's own, 315,000 placed
-cells in all.
+The table below lists the RTL modules, one per file. The requirements
+estimated about 35,000 cells a slice and about 34,000 cells of the top's own,
+315,000 placed cells in all. The built split differs, and the planned size is
+taken from the routed layouts (``slice_route_7`` and ``top_route_16``, fill,
+taps and decoupling cells aside):
+
+=====================  ========  ========  =========================================
+Part                   Cells     Count     Reason for the difference
+=====================  ========  ========  =========================================
+Slice                  29,200    8         Clock gates replace about three cells a
+                                           register behind an enable (37,900
+                                           cells without them)
+Top, logic             63,900    1         Repair sizes and rebuilds the stream
+                                           pipeline's logic for the period
+Top, registers         9,400     1         Link registers at both ends of every
+                                           slice link and the resolver's window
+Top, repeaters         14,300    1         Links of up to 0.8 mm to the far slices
+Top, hold buffers      1,500     1         Link inputs of the slices take a 50 ps
+                                           hold allowance
+Top, clock and ports   1,100     1         Clock tree, port buffers, scan lockups
+                                           and ties
+In all                 323,700             Eight slices and the top's own cells
+=====================  ========  ========  =========================================
+
 
 ======================  ========  ============================================
 Module                  Level     Function
