@@ -138,13 +138,18 @@ proc eco_prepare {} {
         }
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" || [dict exists $next_state $inst]} {
+        if {$pin eq "SI"} {
           continue
         }
+        # An inverter or buffer is followed even where the next-state logic
+        # shares it, since the way readers may hang below it too
         set master [[$inst getMaster] getName]
         if {[string match INV* $master] || [string match BUF* $master]} {
           set flip [string match INV* $master]
           lappend pending [list [[$inst findITerm Y] getNet] [expr {$positive ^ $flip}]]
+          continue
+        }
+        if {[dict exists $next_state $inst]} {
           continue
         }
         lappend readers [list $iterm $positive]
