@@ -146,7 +146,7 @@ proc add_pin_buffer {iterm master_name index} {
 # buffer beside it from an earlier net of the tree. The nearby nets that
 # arrive early enough are tried, nearest first, and the one that brings the
 # sink closest to its target stays.
-proc graft_sink {iterm pin target tolerance buffer_master} {
+proc graft_sink {iterm pin target tolerance buffer_master reach} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set inst  [$iterm getInst]
@@ -172,7 +172,7 @@ proc graft_sink {iterm pin target tolerance buffer_master} {
     }
     lassign [$driver getAvgXY] found x y
     set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
-    if {$distance < 150} {
+    if {$distance < $reach} {
       lappend candidates [list $distance $net]
     }
   }
@@ -273,7 +273,7 @@ proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
       estimate_parasitics -placement
     }
     if {[pin_arrival $pin] > $target + $tolerance} {
-      graft_sink $clock_pin [get_pins $pin] $target $tolerance $pad_buffer
+      graft_sink $clock_pin [get_pins $pin] $target $tolerance $pad_buffer $::slice_graft_reach
     }
     set added 0
     while {[pin_arrival $pin] < $target - $tolerance && $added < 6} {
@@ -311,7 +311,7 @@ proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
   foreach entry [lrange [lsort -real -decreasing -index 0 $still_late] 0 15] {
     lassign $entry arrival name pin
     set iterm [[ord::get_db_block] findITerm $name]
-    incr grafted [graft_sink $iterm $pin $mean $tolerance $pad_buffer]
+    incr grafted [graft_sink $iterm $pin $mean $tolerance $pad_buffer $::register_graft_reach]
   }
   puts "late registers: $trimmed buffers taken out, $grafted grafted"
   detailed_placement

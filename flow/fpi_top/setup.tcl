@@ -103,6 +103,11 @@ set clock_cluster_diameter 40
 set slice_pin_tolerance    10
 set slice_pad_buffer       BUFx4_ASAP7_75t_SL
 
+# A late sink is grafted onto an earlier net of the tree within this reach,
+# in um. The east slices' pins lie up to 300 um from a net early enough.
+set slice_graft_reach      300
+set register_graft_reach   150
+
 # Repair aims this far past setup and hold, in ps
 set setup_margin 5
 
