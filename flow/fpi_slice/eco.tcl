@@ -169,7 +169,15 @@ proc eco_rewire {} {
       error "no readers of $name were found"
     }
     set way $kept_new($name)
+
+    # Where the patch drives the way through an inverter, readers of the
+    # inverted way take that inverter's input
     set inverted ""
+    foreach iterm [$way getITerms] {
+      if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+        set inverted [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
     foreach entry $way_readers($name) {
       lassign $entry iterm positive
       note_net [$iterm getNet]
@@ -189,7 +197,7 @@ proc eco_rewire {} {
       $iterm connect $inverted
     }
     note_net $way
-    if {$inverted ne ""} {
+    if {$inverted ne "" && [$inverted getName] ne ""} {
       note_net $inverted
     }
   }
