@@ -64,6 +64,18 @@ $(eval $(call equiv_level,fpi_top))
 
 equiv: equiv-fpi_slice equiv-fpi_top
 
+# The B slice's routed netlist after the ECO against the patched RTL, guided
+# by the patched RTL's synthesis
+equiv-fpi_slice_b: $(BUILD)/fpi_slice_b/route.odb
+	@EQUIV_DIR=$(BUILD)/equiv_b \
+	 EQUIV_RTL="$(B_SLICE_RTL)" \
+	 EQUIV_LIBERTY="$(fpi_slice_LIBERTY)" \
+	 EQUIV_BLACKBOXES= \
+	 EQUIV_STAGES=$(BUILD)/fpi_slice_b/synth_hints \
+	 EQUIV_THREADS=$(EQUIV_THREADS) \
+	 EQUIV_WALL=$(EQUIV_WALL_fpi_slice) \
+	 tools/equiv/prove.sh fpi_slice final $(BUILD)/fpi_slice_b/final.v --scan
+
 # ------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------
