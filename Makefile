@@ -124,7 +124,7 @@ check-route-selftest: $(BUILD)/fpi_slice/route.odb
 # Every check at each level, the slice first since the top's run reads its
 # verdict, then the project's own measurements
 signoff: signoff-fpi_slice signoff-fpi_top check-route check-floorplan check-targets check-clock-tree \
-         flat-timing scan-shift-fpi_slice scan-shift-fpi_top four-state equiv
+         flat-timing scan-shift-fpi_slice scan-shift-fpi_top four-state equiv signoff-b
 
 signoff-fpi_slice: $(BUILD)/fpi_slice/fpi_slice.gds
 	$(SIGNOFF) run signoff/fpi_slice.toml -D stepping=$(STEPPING) -j $(SIGNOFF_J) \
@@ -133,6 +133,21 @@ signoff-fpi_slice: $(BUILD)/fpi_slice/fpi_slice.gds
 signoff-fpi_top: $(BUILD)/fpi_top/fpi_top.gds signoff-fpi_slice
 	$(SIGNOFF) run signoff/fpi_top.toml -D stepping=$(STEPPING) -j $(SIGNOFF_J) \
 	    --out $(SIGNOFF_OUT)/fpi_top
+
+# The B stepping: the ECO slice against the frozen A slice, and A's top with
+# the B slice inside
+signoff-b: signoff-fpi_slice_b signoff-fpi_top_b equiv-fpi_slice_b scan-shift-fpi_slice_b
+
+signoff-fpi_slice_b: rtl-b $(BUILD)/fpi_slice_b/fpi_slice.gds abstract-fpi_slice_b
+	$(SIGNOFF) run signoff/fpi_slice_b.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/fpi_slice_b
+
+signoff-fpi_top_b: rtl-b $(BUILD)/fpi_top_b/fpi_top.gds signoff-fpi_slice_b
+	$(SIGNOFF) run signoff/fpi_top_b.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/fpi_top_b
+
+# The bench on the B stepping, as CI runs it
+function-b: rtl-b
+	$(SIGNOFF) run signoff/fpi_top_b.toml -j $(SIGNOFF_J) \
+	    --only lock,design,bench --out $(SIGNOFF_OUT)/fpi_top_b-function
 
 # ------------------------------------------------------------
 # Floorplan and scan targets
@@ -150,7 +165,8 @@ check-floorplan: $(BUILD)/fpi_slice/route.odb $(BUILD)/fpi_top/route.odb
 CI_STEPS := tools-check function-fpi_top function-fpi_slice coverage mutants vectors \
             route gds early-fpi_slice early-fpi_top routed-fpi_slice \
             check-route-selftest check-route check-floorplan equiv-selftest equiv \
-            scan-shift-selftest scan-shift-fpi_slice four-state-selftest four-state
+            scan-shift-selftest scan-shift-fpi_slice four-state-selftest four-state \
+            function-b eco-fpi_slice_b equiv-fpi_slice_b scan-shift-fpi_slice_b
 
 # Each step runs, a failing one too; the summary line counts them
 ci:

@@ -238,3 +238,4 @@ images: images-fpi_slice images-fpi_top
 
 FORCE:
 include flow/stepping_b.mk
+include flow/handoff.mk

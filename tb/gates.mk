@@ -7,7 +7,7 @@ BUILD      ?= build
 GATES_WORK := $(BUILD)/gates
 GATES_JOBS ?= 3
 
-.PHONY: scan-place-netlists scan-shift-fpi_slice scan-shift-fpi_top scan-shift-selftest \
+.PHONY: scan-place-netlists scan-shift-fpi_slice scan-shift-fpi_slice_b scan-shift-fpi_top scan-shift-selftest \
         four-state four-state-selftest four-state-netlist
 
 # ------------------------------------------------------------
@@ -36,6 +36,12 @@ scan-shift-fpi_slice: NETLIST ?= $(BUILD)/fpi_slice/final.v
 scan-shift-fpi_slice:
 	@mkdir -p $(GATES_WORK)
 	python3 tb/scan/scan_shift.py fpi_slice $(NETLIST) --work $(GATES_WORK) --jobs $(GATES_JOBS)
+
+# The B slice after the ECO, whose new registers joined the chains
+scan-shift-fpi_slice_b: $(BUILD)/fpi_slice_b/route.odb
+	@mkdir -p $(GATES_WORK)/stepping_b
+	python3 tb/scan/scan_shift.py fpi_slice $(BUILD)/fpi_slice_b/final.v \
+	  --work $(GATES_WORK)/stepping_b --jobs $(GATES_JOBS)
 
 scan-shift-fpi_top: NETLIST       ?= $(BUILD)/fpi_top/final.v
 scan-shift-fpi_top: BLOCK_NETLIST ?= $(BUILD)/fpi_slice/final.v
