@@ -136,7 +136,7 @@ signoff-fpi_top: $(BUILD)/fpi_top/fpi_top.gds signoff-fpi_slice
 
 # The B stepping: the ECO slice against the frozen A slice, and A's top with
 # the B slice inside
-signoff-b: signoff-fpi_slice_b signoff-fpi_top_b equiv-fpi_slice_b scan-shift-fpi_slice_b
+signoff-b: signoff-fpi_slice_b signoff-fpi_top_b equiv-fpi_slice_b equiv-eco-fpi_slice_b scan-shift-fpi_slice_b
 
 signoff-fpi_slice_b: rtl-b $(BUILD)/fpi_slice_b/fpi_slice.gds abstract-fpi_slice_b
 	$(SIGNOFF) run signoff/fpi_slice_b.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/fpi_slice_b
