@@ -270,6 +270,17 @@ four ways (256 flops a bank). Its path is the macro's clock-to-output, 218 ps
 with the 10% derate, then the bypass multiplexer and a 34-bit compare, which
 leaves about 240 ps of the 833 ps period.
 
+Every slice link is registered at both ends, so each side keeps 683 ps of
+the period and the top's repeated wire takes the rest. ``kick_ready`` is the
+one exception. It comes from the crossbar's ``kick_held`` register through an
+inverter, and inside the slice it enables the 93-bit kick register and the
+kick queue's read side without a register at the port, because a register
+there would add a cycle to every kick. Its input budget is therefore 500 ps,
+which leaves the slice 308 ps after the 25 ps of uncertainty for a buffer
+tree to about 100 enables and the register's setup. On the top's side a
+register, an inverter and 0.8 mm of repeated wire take about 60 + 20 + 320 =
+400 ps, within the 500 ps. Sign-off checks both sides.
+
 The two long hops are the top's critical paths. On the outline of section 8
 the farthest slice port lies about 640 um east and 165 um north of the
 crossbar, or about 0.8 mm of wire. The period less 25 ps of uncertainty, 120 ps
