@@ -329,9 +329,13 @@ Uncertainty is 25 ps for setup and 8 ps for hold. Setup is signed off at SS
 (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and 10% on the SRAMs, whose
 view is typical only. Clock insertion is at most 650 ps from the ``clk`` pin to
 any sink, and skew at most 120 ps over the die and 60 ps within a slice, with
-SRAM clock pins counted as sinks. The insertion is shared as at most 400 ps
-from the pin to every slice clock pin, on LVT clock buffers, and at most 220 ps
-inside a slice. The four macro clocks of a bank pass one clock gate, enabled
+SRAM clock pins counted as sinks. The insertion is shared as at most 420 ps
+from the pin to every slice clock pin, on LVT clock buffers, and at most 230 ps
+inside a slice. The split was first 400 and 220 ps. The clock-gated slice
+measures 222.5 to 224.4 ps from its pin to its sinks at SS (``slice_route_7``
+in ``top_route_16``), one gate level more than before, so the slice's share
+is 230 ps and the pins keep the remaining 420 ps. The slice pins measure 254.0
+to 368.7 ps, and the latest sink 592.2 ps, 57.8 ps inside the 650 ps. The four macro clocks of a bank pass one clock gate, enabled
 for a read, a write-back or the init sweep, because the macro's view charges
 every clock edge.
 

@@ -6,8 +6,8 @@
 source [file join [file dirname [info script]] flat_timing_design.tcl]
 
 set top_insertion_limit   650.0
-set slice_pin_limit       400.0
-set slice_insertion_limit 220.0
+set slice_pin_limit       420.0
+set slice_insertion_limit 230.0
 set die_skew_limit        120.0
 set slice_skew_limit      60.0
 
