@@ -51,6 +51,18 @@ module fpi_tb;
   localparam int CASE_POWER      = 4;
   localparam int CASE_MASK_OTHER = 5;
 
+  // Victim choice of the banks: the B stepping skips the way that a chain
+  // filled on its previous visit
+`ifdef STEPPING_B
+  localparam bit B_STEPPING = 1'b1;
+`else
+  localparam bit B_STEPPING = 1'b0;
+`endif
+
+  localparam int KICK_STEP_LIMIT = 7;
+  localparam int MAX_KICKS       = 32;
+  localparam int MACRO_BANKS     = 32;
+
   // ----------------------------------------------------------
   // Ports
   // ----------------------------------------------------------
@@ -341,6 +353,12 @@ module fpi_tb;
   logic [27:0] early_id  [logic [46:0]];
   longint      early_at  [logic [46:0]];
 
+  // Results of single chains, in the order they leave
+  logic [46:0] evicted_key [$];
+  logic [27:0] evicted_id  [$];
+  longint      evicted_at  [$];
+  longint      new_at      [logic [46:0]];
+
   int     count_new      = 0;
   int     count_dup      = 0;
   int     count_evict    = 0;
@@ -348,6 +366,7 @@ module fpi_tb;
   int     count_records  = 0;
   int     count_dropped  = 0;
   int     count_aborted  = 0;
+  int     records_taken  = 0;
   longint last_progress  = 0;
   longint last_result_at = 0;
 
@@ -359,6 +378,10 @@ module fpi_tb;
     gone_at.delete();
     early_id.delete();
     early_at.delete();
+    evicted_key.delete();
+    evicted_id.delete();
+    evicted_at.delete();
+    new_at.delete();
     range_base.delete();
     range_left.delete();
     id_seen.delete();
@@ -369,6 +392,7 @@ module fpi_tb;
     count_records = 0;
     count_dropped = 0;
     count_aborted = 0;
+    records_taken = 0;
   endfunction
 
   // A lookup still waiting for its result that may have inserted this entry
@@ -410,6 +434,9 @@ module fpi_tb;
       if (result[91:78] != 14'd0) begin
         fail($sformatf("eviction record %h: length not 0", result));
       end
+      evicted_key.push_back(key);
+      evicted_id.push_back(result[27:0]);
+      evicted_at.push_back(cycle);
       if (held.exists(key) && held[key] == result[27:0]) begin
         held.delete(key);
         gone_id[key] = result[27:0];
@@ -467,6 +494,7 @@ module fpi_tb;
     // New: only for a fingerprint not held, then held with the own ID
     if (kind == RESULT_NEW) begin
       count_new++;
+      new_at[key] = cycle;
       if (result[74:41] != lookup.tag || result[40:28] != lookup.b1) begin
         fail($sformatf("new result id %h: b1 %h tag %h, expected b1 %h tag %h",
                        own, result[40:28], result[74:41], lookup.b1, lookup.tag));
@@ -652,6 +680,7 @@ module fpi_tb;
       push_lookup(record_first[12:0], record_first[46:13], 1'b1, 0, beat.data[27:0], 1'b1,
                   beat.want, beat.want_id);
       record_half = 1'b0;
+      records_taken++;
     end
 
     if (beat.last) begin
@@ -885,7 +914,7 @@ module fpi_tb;
 
   // After the second clk edge the logic is in reset: the models are cleared
   // and both handshake outputs must stay low until the sweep has ended
-  always @(negedge rst_n) begin
+  task automatic follow_main_reset();
     @(posedge clk);
     @(posedge clk);
     @(negedge clk);
@@ -897,6 +926,15 @@ module fpi_tb;
       wait (rst_n);
       repeat (SWEEP_CYCLES) @(negedge clk);
       main_quiet = 1'b0;
+    end
+  endtask
+
+  // Both resets are low from time zero, where no falling edge marks them
+  initial begin
+    follow_main_reset();
+    forever begin
+      @(negedge rst_n);
+      follow_main_reset();
     end
   end
 
@@ -924,7 +962,7 @@ module fpi_tb;
     end
   end
 
-  always @(negedge presetn) begin
+  task automatic follow_apb_reset();
     @(posedge pclk);
     @(posedge pclk);
     @(negedge pclk);
@@ -934,6 +972,14 @@ module fpi_tb;
       @(posedge pclk);
       @(negedge pclk);
       apb_quiet = 1'b0;
+    end
+  endtask
+
+  initial begin
+    follow_apb_reset();
+    forever begin
+      @(negedge presetn);
+      follow_apb_reset();
     end
   end
 
@@ -948,9 +994,26 @@ module fpi_tb;
     end
   end
 
+  // No completion in any pclk cycle of presetn, and after its first cycle
+  // no read data or error left from one
+  int apb_quiet_cycles = 0;
+
   always @(negedge pclk) begin
-    if (apb_quiet && apb_psel && apb_penable && apb_pready !== 1'b0) begin
-      fail("APB transfer completes while presetn is asserted");
+    if (apb_quiet && apb_pready !== 1'b0) begin
+      fail($sformatf("apb_pready %b while presetn is asserted", apb_pready));
+    end
+    if (apb_quiet && apb_quiet_cycles > 0 && (apb_prdata !== '0 || apb_pslverr !== 1'b0)) begin
+      fail($sformatf("apb_prdata %h apb_pslverr %b in presetn after its first cycle", apb_prdata,
+                     apb_pslverr));
+    end
+    apb_quiet_cycles = apb_quiet ? apb_quiet_cycles + 1 : 0;
+  end
+
+  // APB: a completion only in an access phase
+  always @(negedge pclk) begin
+    if (started && presetn && apb_pready === 1'b1 && !(apb_psel && apb_penable)) begin
+      fail($sformatf("apb_pready high outside an access phase (psel %b penable %b)", apb_psel,
+                     apb_penable));
     end
   end
 
@@ -975,6 +1038,27 @@ module fpi_tb;
     if (edge_checks && $realtime != pclk_edge_time) begin
       fail($sformatf("APB output changed %0.3f ns after the pclk edge",
                      $realtime - pclk_edge_time));
+    end
+  end
+
+  // The macro model judges every clock edge at a bank's macros once the
+  // main reset has reached the banks. The four macros of a bank share one
+  // clock gate, which may open only for a read, a write-back or the sweep.
+  int macro_faults_seen = 0;
+
+  function automatic void arm_macro_clocks();
+    if (fakeram_256x64_clocks::unplaced != 0
+        || fakeram_256x64_clocks::bank_count != MACRO_BANKS) begin
+      fail($sformatf("macro clock check finds %0d banks and %0d macros outside a bank",
+                     fakeram_256x64_clocks::bank_count, fakeram_256x64_clocks::unplaced));
+    end
+    fakeram_256x64_clocks::armed = 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (fakeram_256x64_clocks::faults != macro_faults_seen) begin
+      macro_faults_seen = fakeram_256x64_clocks::faults;
+      fail("macro clock edge in a cycle without a read, write-back or sweep in its bank");
     end
   end
 
@@ -1394,6 +1478,19 @@ module fpi_tb;
     check_counters("victims end");
     check_held("victims end");
 
+    // A chain returning to a bank, alone and behind another chain, each
+    // from a fresh rst_n
+    main_reset();
+    wait_ready();
+    chain_return(3'd2, 2'd1, 1'b0);
+    check_counters("chain return");
+    check_held("chain return");
+    main_reset();
+    wait_ready();
+    chain_return(3'd5, 2'd3, 1'b1);
+    check_counters("chain return behind another");
+    check_held("chain return behind another");
+
     // A release one cycle ahead of a probe of another chain's entry: slots
     // 1 and 3 in one bank, slots 0 and 1 in another
     main_reset();
@@ -1479,6 +1576,197 @@ module fpi_tb;
   endtask
 
   // ----------------------------------------------------------
+  // Victim choice when a chain returns to a bank
+  // ----------------------------------------------------------
+
+  // Bucket k of a path that starts and ends in the home bucket, row 0 of
+  // the home bank. Bucket k lies in slice home + k, so neighbours are in
+  // different slices, and in another bank where the slice comes round to
+  // the home slice, so the path meets the home bank only at its ends.
+  function automatic logic [12:0] path_bucket(input int k, input logic [2:0] slice,
+                                              input logic [1:0] bank);
+    logic [2:0] path_slice;
+    logic [1:0] path_bank;
+    if (k % MAX_KICKS == 0) begin
+      return {8'd0, bank, slice};
+    end
+    path_slice = slice + 3'(k);
+    path_bank  = path_slice == slice ? bank ^ 2'd1 : bank;
+    return {8'(k), path_bank, path_slice};
+  endfunction
+
+  // A chain of 32 kicks follows a path of full buckets P0 to P31 and comes
+  // back to P0 with its last kick. Every entry of Pk has its other bucket
+  // in Pk+1, so the path is the same whichever way a bank evicts. The
+  // chain starts with the insert of F into P0. While it runs, inserts N1
+  // to N3 of other chains evict three times from a full bucket Q of the
+  // same bank, each victim moving to a bucket with a free way. When the
+  // last kick reaches P0 the bank has evicted four times since F's insert
+  // filled way p, and F's chain is the one that the bank records.
+  //   A: the pointer names way p again, so F leaves as the eviction record
+  //      and a later lookup of F is new.
+  //   B: the bank skips way p and evicts the next way, which holds an
+  //      entry that P0 held before F. F stays.
+  // The home bank must not have evicted since rst_n, because only then is
+  // F's chain recorded whatever its number. With behind_other set, a
+  // chain of 32 kicks in other banks starts first, so that F's chain is
+  // not the only one in flight.
+  task automatic chain_return(input logic [2:0] slice, input logic [1:0] bank,
+                              input bit behind_other);
+    logic [12:0] path_b1  [MAX_KICKS][$];
+    logic [33:0] path_tag [MAX_KICKS][$];
+    logic [12:0] zv_b1    [4][$];
+    logic [33:0] zv_tag   [4][$];
+    logic [12:0] y_b1     [$];
+    logic [33:0] y_tag    [$];
+    logic [12:0] d_b1     [$];
+    logic [33:0] d_tag    [$];
+    logic [12:0] z_bucket [4];
+    logic [12:0] home;
+    logic [12:0] q_bucket;
+    logic [12:0] y_bucket;
+    logic [33:0] f_tag;
+    logic [27:0] f_id;
+    logic [46:0] f_key;
+    logic [46:0] gone_key;
+    logic [31:0] kicks_before;
+    logic [31:0] kicks;
+    int          records_before;
+    int          records_expected;
+    int          home_records;
+    bit          original;
+    bit          f_left;
+
+    // Path entries, four a bucket
+    home = path_bucket(0, slice, bank);
+    for (int k = 0; k < MAX_KICKS; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        path_b1[k].push_back(path_bucket(k, slice, bank));
+        path_tag[k].push_back(tag_with_fold(path_bucket(k, slice, bank)
+                                            ^ path_bucket(k + 1, slice, bank)));
+        if (tag_hash(path_tag[k][i]) != (path_bucket(k, slice, bank)
+                                         ^ path_bucket(k + 1, slice, bank))) begin
+          fail($sformatf("path bucket %0d: tag hash differs from the pair", k));
+        end
+      end
+    end
+
+    // Q in the home bank, whose entries have Z0 to Z3, holding 0 to 3
+    // entries, as their other buckets
+    q_bucket = {8'd40, bank, slice};
+    for (int j = 0; j < 4; j++) begin
+      z_bucket[j] = {8'(41 + j), bank, slice ^ 3'd4};
+      make_pair_set(z_bucket[j], {8'd0, 2'd2, 3'd3}, 2 * j);
+      zv_b1[j]  = set_b1;
+      zv_tag[j] = set_tag;
+    end
+
+    // Y, the full other bucket of N1 to N3, and the pair of the other chain
+    y_bucket = {8'd46, bank, slice ^ 3'd2};
+    make_pair_set(y_bucket, {8'd0, 2'd1, 3'd5}, 8);
+    y_b1  = set_b1;
+    y_tag = set_tag;
+    make_pair_set({8'd200, bank ^ 2'd1, slice ^ 3'd1}, {8'd0, 2'd3, 3'd6}, 9);
+    d_b1  = set_b1;
+    d_tag = set_tag;
+
+    // Fill, one entry a bucket a round, so every tie goes to the bucket
+    // that the entry names first
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < MAX_KICKS; k++) begin
+        send_record(path_b1[k][round], path_tag[k][round], new_record_id());
+      end
+      for (int i = 2 * round; i < 2 * round + 2; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (i < 2 * j) begin
+            send_record(zv_b1[j][i], zv_tag[j][i], new_record_id());
+          end
+        end
+        send_record(y_b1[i], y_tag[i], new_record_id());
+        if (behind_other) begin
+          send_record(d_b1[i], d_tag[i], new_record_id());
+        end
+      end
+      drain();
+    end
+    for (int j = 0; j < 4; j++) begin
+      send_record(q_bucket, tag_with_fold(q_bucket ^ z_bucket[j]), new_record_id(), 1'b1, 1'b1,
+                  WANT_NEW);
+      drain();
+    end
+    apb_read(REG_CNT_KICKS, kicks_before);
+    if (kicks_before != 0) begin
+      fail($sformatf("%0d kicks while the path and Q filled", kicks_before));
+    end
+
+    // The other chain, F's chain and the three evictions in Q
+    records_before   = evicted_key.size();
+    records_expected = 1;
+    if (behind_other) begin
+      send_record(d_b1[8], d_tag[8], new_record_id());
+      records_expected++;
+    end
+    f_tag = tag_with_fold(home ^ path_bucket(1, slice, bank));
+    f_id  = new_record_id();
+    f_key = fp_key(home, f_tag);
+    send_record(home, f_tag, f_id, 1'b1, 1'b1, WANT_NEW);
+    for (int n = 0; n < 3; n++) begin
+      send_record(q_bucket, tag_with_fold(q_bucket ^ y_bucket), new_record_id(), 1'b1, 1'b1,
+                  WANT_NEW);
+    end
+    drain();
+    apb_read(REG_CNT_KICKS, kicks);
+    if (kicks != kicks_before + MAX_KICKS * records_expected + 3) begin
+      fail($sformatf("chain return gave %0d kicks, expected %0d", kicks - kicks_before,
+                     MAX_KICKS * records_expected + 3));
+    end
+    if (evicted_key.size() != records_before + records_expected) begin
+      fail($sformatf("chain return gave %0d eviction records, expected %0d",
+                     evicted_key.size() - records_before, records_expected));
+    end
+
+    // The record that left P0
+    home_records = 0;
+    f_left       = 1'b0;
+    for (int r = records_before; r < evicted_key.size(); r++) begin
+      gone_key = evicted_key[r];
+      if (gone_key[12:0] != home) begin
+        continue;
+      end
+      home_records++;
+      f_left |= gone_key == f_key;
+      original = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        original |= gone_key == fp_key(home, path_tag[0][i]);
+      end
+      if (!B_STEPPING && (gone_key != f_key || evicted_id[r] != f_id)) begin
+        fail($sformatf("chain return, A: tag %h id %h left %h, expected F (tag %h id %h)",
+                       gone_key[46:13], evicted_id[r], home, f_tag, f_id));
+      end
+      if (B_STEPPING && !original) begin
+        fail($sformatf("chain return, B: tag %h id %h left %h, expected an entry held before F",
+                       gone_key[46:13], evicted_id[r], home));
+      end
+    end
+    if (home_records != 1) begin
+      fail($sformatf("chain return: %0d eviction records from the home bucket", home_records));
+    end
+    if (f_left) begin
+      $display("chain return to slice %0d bank %0d: F evicted", slice, bank);
+    end else begin
+      $display("chain return to slice %0d bank %0d: an entry held before F evicted", slice, bank);
+    end
+
+    // F again: new after its eviction in A, still held in B
+    if (B_STEPPING) begin
+      send_record(home, f_tag, new_record_id(), 1'b1, 1'b1, WANT_DUP, f_id);
+    end else begin
+      send_record(home, f_tag, new_record_id(), 1'b1, 1'b1, WANT_NEW);
+    end
+    drain();
+  endtask
+
+  // ----------------------------------------------------------
   // Victim pointer and free ways in every bank
   // ----------------------------------------------------------
 
@@ -1491,10 +1779,13 @@ module fpi_tb;
 
   // Bucket X of each bank takes four entries A0 to A3 while their other
   // buckets Z0 to Z3 hold 0 to 3 entries, so each tie goes to X. Four
-  // inserts N1 to N4 then meet X and their full bucket Y. The pointer
-  // names ways 0, 1, 2 and 3 in turn, so the four evictions take the four
-  // A entries, whatever their ways, and each A moves to its Z in one kick.
-  // A wrong pointer evicts an N, whose kick meets the full Y.
+  // inserts N1 to N4 then meet X and their full bucket Y. In the A
+  // stepping the pointer names ways 0, 1, 2 and 3 in turn. In the B
+  // stepping the bank's first eviction takes way 1 instead when its chain
+  // is chain 0, and the pointer goes on from the way after the evicted
+  // one. Either way the four evictions take four different ways, so they
+  // take the four A entries, whatever their ways, and each A moves to its
+  // Z in one kick. A wrong pointer evicts an N, whose kick meets the full Y.
   task automatic victims_in_every_bank();
     logic [12:0] x_bucket [32];
     logic [12:0] y_bucket [32];
@@ -1681,6 +1972,56 @@ module fpi_tb;
     end
   endtask
 
+  // ----------------------------------------------------------
+  // Kick step
+  // ----------------------------------------------------------
+
+  // A ninth fingerprint F in a full bucket pair starts the only chain in
+  // the index, which goes back and forth between the pair's two slices
+  // for 32 kicks. Between F's new result and the eviction record lie the
+  // 32 kick steps, and the difference between the paths by which the two
+  // results reach the stream: the insert's way to the slice and the
+  // eviction's way back, against the new result's own way out. Rounded
+  // over 32 kicks, that difference changes the step only once it reaches
+  // 16 cycles.
+  task automatic kick_step();
+    logic [12:0] pair_b1  [$];
+    logic [33:0] pair_tag [$];
+    logic [12:0] f_b1;
+    logic [33:0] f_tag;
+    logic [46:0] f_key;
+    longint      span;
+    int          step;
+    int          records_before;
+    int          ready_before;
+
+    ready_before  = ready_percent;
+    ready_percent = 100;
+    fill_pair(bucket_at(9, 3'd1, 2'd2), {8'd0, 2'd1, 3'd3}, pair_b1, pair_tag);
+    drain();
+
+    records_before = evicted_key.size();
+    f_b1  = pair_b1[0];
+    f_tag = tag_with_fold(pair_b1[0] ^ pair_b1[1]);
+    f_key = fp_key(f_b1, f_tag);
+    send_record(f_b1, f_tag, new_record_id(), 1'b1, 1'b1, WANT_NEW);
+    drain();
+    if (evicted_key.size() != records_before + 1 || !new_at.exists(f_key)) begin
+      fail($sformatf("kick step: %0d eviction records from one full chain",
+                     evicted_key.size() - records_before));
+    end else begin
+      span = evicted_at[$] - new_at[f_key];
+      step = int'((span + MAX_KICKS / 2) / MAX_KICKS);
+      $display("FIGURE kick_chain_cycles %0d", span);
+      $display("FIGURE kick_step_cycles %0d", step);
+      if (step > KICK_STEP_LIMIT) begin
+        fail($sformatf("kick step of %0d cycles (%0d cycles for 32 kicks), limit %0d", step,
+                       span, KICK_STEP_LIMIT));
+      end
+    end
+    ready_percent = ready_before;
+  endtask
+
   task automatic test_chains();
     logic [12:0] pair_b1 [8][$];
     logic [33:0] pair_tag [8][$];
@@ -1691,6 +2032,10 @@ module fpi_tb;
     int          evictions;
 
     reset_both();
+    kick_step();
+    check_counters("kick step");
+    main_reset();
+    wait_ready();
     probes_in_every_bank();
     check_counters("every bank");
     apb_read(REG_CNT_KICKS, kicks);
@@ -2106,6 +2451,57 @@ module fpi_tb;
   endtask
 
   // ----------------------------------------------------------
+  // APB wait states and back-to-back transfers
+  // ----------------------------------------------------------
+
+  // Accesses follow 0 to 3 idle pclk cycles or come back to back with
+  // psel held, while records stream. The read data of CNT_RECORDS must be
+  // a count from within its own access: no less than the records whose
+  // results had left before its setup phase, no more than the records
+  // that the port had taken when it completed. A read straight after a
+  // write of CHUNK_MASK returns the written value.
+  task automatic apb_wait_states();
+    logic [31:0] value;
+    logic [31:0] written;
+    int          low;
+    int          high;
+    int          idle;
+
+    gap_percent = 50;
+    for (int i = 0; i < 400; i++) begin
+      send_record(random_bucket(), random_tag(), new_record_id(), i % 100 == 0, i % 100 == 99);
+    end
+    for (int i = 0; i < 48; i++) begin
+      idle = random_below(6);
+      if (idle < 4) begin
+        repeat (idle) @(posedge pclk);
+      end
+      case (i % 4)
+        0, 1: begin
+          low = count_records;
+          apb_read(REG_CNT_RECORDS, value);
+          high = records_taken;
+          if (value < low || value > high) begin
+            fail($sformatf("CNT_RECORDS read %0d outside its access (%0d to %0d)", value, low,
+                           high));
+          end
+        end
+        2: begin
+          written = 32'hFFE0_0000 | (32'(i) << 4);
+          apb_write(REG_CHUNK_MASK, written);
+          apb_expect(REG_CHUNK_MASK, written, "CHUNK_MASK read back to back after its write");
+        end
+        default: begin
+          apb_expect(REG_VERSION, VERSION_VALUE, "VERSION among wait states");
+        end
+      endcase
+    end
+    apb_write(REG_CHUNK_MASK, DEFAULT_MASK);
+    drain();
+    gap_percent = 0;
+  endtask
+
+  // ----------------------------------------------------------
   // Test: apb
   // ----------------------------------------------------------
 
@@ -2143,6 +2539,10 @@ module fpi_tb;
     apb_read(12'h040, value, 1'b1);
     apb_read(12'hFFC, value, 1'b1);
     apb_write(12'h800, 32'h1, 1'b1);
+
+    // Wait states and back-to-back transfers during traffic
+    apb_wait_states();
+    check_counters("wait states");
 
     // No ID after rst_n: data stalls until a range is written
     apb_write(REG_CHUNK_MASK, 32'h0);
@@ -2397,6 +2797,9 @@ module fpi_tb;
     wait_ready();
     apb_expect(REG_CHUNK_MASK, DEFAULT_MASK, "mask after rst_n in test mode");
     check_counters("rst_n in test mode");
+
+    // A register read across rst_n at every offset
+    mask_read_across_reset();
   endtask
 
   // ----------------------------------------------------------
@@ -2524,6 +2927,54 @@ module fpi_tb;
       apb_expect(REG_ID_BASE, 0, "ID_BASE after both resets");
     end
     check_counters("crossing end");
+  endtask
+
+  // ----------------------------------------------------------
+  // Register read across rst_n
+  // ----------------------------------------------------------
+
+  // A CHUNK_MASK read meets rst_n at each clk cycle of its handshake. It
+  // completes with an error, or with the value from before the reset or
+  // the default after it.
+  task automatic mask_read_across_reset();
+    logic [31:0] rdata;
+    logic [31:0] written;
+    bit          error;
+    bit          done;
+    int          refused;
+    int          kept;
+    int          cleared;
+
+    refused = 0;
+    kept    = 0;
+    cleared = 0;
+    for (int offset = 0; offset < 96; offset++) begin
+      written = 32'h1234_5670 + offset;
+      apb_write(REG_CHUNK_MASK, written);
+      fork
+        apb_access(1'b0, REG_CHUNK_MASK, '0, rdata, error, done);
+        begin
+          wait_apb_setup();
+          repeat (offset) @(posedge clk);
+          main_reset(RST_CYCLES, 0.45);
+        end
+      join
+      if (!done) begin
+        fail($sformatf("offset %0d: mask read hung across rst_n", offset));
+      end else if (error) begin
+        refused++;
+      end else if (rdata == written) begin
+        kept++;
+      end else if (rdata == DEFAULT_MASK) begin
+        cleared++;
+      end else begin
+        fail($sformatf("offset %0d: CHUNK_MASK read %h without error across rst_n", offset,
+                       rdata));
+      end
+      wait_ready();
+    end
+    $display("mask reads across rst_n: %0d refused, %0d before the reset, %0d after it",
+             refused, kept, cleared);
   endtask
 
   // ----------------------------------------------------------
@@ -2685,6 +3136,7 @@ module fpi_tb;
       begin
         repeat (RST_CYCLES) @(posedge clk);
         $asserton(0, dut);
+        arm_macro_clocks();
       end
     join_none
 
@@ -2733,39 +3185,9 @@ module fpi_tb;
       "random": begin
         test_random();
       end
-      // Known miss, outside the sign-off runs: a read that meets rst_n
-      // must return the value from before or after the reset
       "mask_read": begin
-        logic [31:0] rdata;
-        bit          error;
-        bit          done;
-        int          zero_reads;
-        int          old_reads;
-        int          new_reads;
-        int          refused;
         reset_both();
-        zero_reads = 0; old_reads = 0; new_reads = 0; refused = 0;
-        for (int offset = 0; offset < 96; offset++) begin
-          apb_write(REG_CHUNK_MASK, 32'h1234_5670 + offset);
-          fork
-            apb_access(1'b0, REG_CHUNK_MASK, '0, rdata, error, done);
-            begin
-              wait_apb_setup();
-              repeat (offset) @(posedge clk);
-              main_reset(RST_CYCLES, 0.45);
-            end
-          join
-          if (!done) fail("read hung");
-          else if (error) refused++;
-          else if (rdata == 32'h1234_5670 + offset) old_reads++;
-          else if (rdata == DEFAULT_MASK) new_reads++;
-          else begin
-            zero_reads++;
-            fail($sformatf("offset %0d: CHUNK_MASK read %h without error across rst_n", offset, rdata));
-          end
-          wait_ready();
-        end
-        $display("mask reads across rst_n: %0d refused, %0d old value, %0d default, %0d other", refused, old_reads, new_reads, zero_reads);
+        mask_read_across_reset();
       end
       "workload": begin
         cycle_limit = 2000000;
