@@ -121,6 +121,11 @@ set aim_crosstalk 0
 # Sign-off's extraction read slews up to 8% over the flow's estimate, so
 # repair keeps a share of each limit in hand
 set slew_margin 15
+
+# Two repeaters of top_route_16 drove 0.34 ns of slew at SS on sign-off's
+# extraction against the 0.32 ns limit, where the routed repair read them
+# within it: the closing round repairs slew on sign-off's wires too
+set close_repair_design 1
 set cap_margin  10
 set hold_margin  5
 

@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
 # first, then setup and hold are repaired
 global_route -start_incremental -allow_congestion
 trim_hold_buffers $hold_margin {func shift}
+if {$close_repair_design} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -setup -setup_margin $close_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

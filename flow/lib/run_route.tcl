@@ -48,8 +48,12 @@ detailed_route -output_drc $build_dir/route_drc.rpt \
                -verbose 1
 run_hook route
 
-# Setup is repaired past zero by this much on sign-off's extraction
+# Setup is repaired past zero by this much on sign-off's extraction, and
+# slew and capacitance too where the level asks for it
 set close_setup_margin 3
+if {![info exists close_repair_design]} {
+  set close_repair_design 0
+}
 source flow/lib/close_timing.tcl
 
 # A copy before fill, to go on from by hand after a failure in a later step
