@@ -15,7 +15,7 @@ the plan. Each finding below has a failing case worked
 through the plan, the fix that was made to it, and the test or run that covers
 it. Findings DR-18 to DR-21 come from a second reading of the plan against the
 requirements and changed the interface (chunk ID ranges, the first-beat flag
-and resets synchronized on assertion) and the top floorplan (62 um bands). Findings DR-22 and DR-23 came from the
+and resets synchronized on assertion) and the top floorplan (62 um bands). Findings DR-22 to DR-25 came from the
 project's own runs after the RTL freeze.
 
 The table gives the status of each cover at the commit that the README names.
@@ -217,11 +217,11 @@ A cover marked *planned* is added by the milestone named in it.
        default after it (interface specification, section 9.2). Found by a
        probe of the testbench, not by the design review.
      - Minor
-     - None yet. The RTL is unchanged in this pass, since a change to the
-       APB registers means a new top layout and sign-off; the miss is listed
-       in ``signoff/pending``.
-     - Testbench case ``test=mask_read``, outside the sign-off runs: it fails
-       at 10 of 96 reset offsets.
+     - The ``clk`` side's response word and error flag are no longer
+       cleared by ``rst_n`` (specification, section 1).
+     - The mask-read sweep at the end of the testbench run ``test=resets``
+       (96 offsets, each read ends with an error, the value from before the
+       reset or the default); it fails on the earlier RTL at offset 47.
    * - DR-23
      - The slice's timing views were written with no wire inside the slice,
        so the top was timed against a slice clock tree 55 to 70 ps shorter
@@ -233,3 +233,27 @@ A cover marked *planned* is added by the milestone named in it.
        the library's tables alone.
      - Flat timing (``make flat-timing``) against sign-off of the top on the
        views, each run in ``runs/2026-12-25_fourth_pass.rst``.
+   * - DR-24
+     - B's rule chooses the way to evict with a chain compare in front of the
+       victim multiplexer. On the routed A slice the pointer's path through
+       that multiplexer to the response and kick registers kept -30 to
+       +15 ps at SS in the flow's reading, so the compare would have missed
+       by about 150 ps. Found by timing the routed A slice, not by the design
+       review.
+     - Serious
+     - B chooses the way a cycle ahead from the next message's chain, which
+       A passes to the victim select unused (specification, sections 1 and
+       10).
+     - The B slice's sign-off slack check, and the testbench's chain-return
+       case on both steppings (``test=review``).
+   * - DR-25
+     - The flow's extraction read long straight links up to 34 ps faster
+       than sign-off's, and its repair stopped short: the routed top failed
+       setup at two slice-to-resolver links in sign-off while the flow read
+       them met. Found by comparing the two extractions, not by the design
+       review.
+     - Serious
+     - The routed reports and the slice's views take sign-off's extraction of
+       the routed DEF, and the routing stage ends with a closing round on it.
+     - ``scripts/compare_parasitics.py`` and the comparison in
+       ``runs/2026-12-25_fifth_pass.rst``; the top's setup in sign-off.

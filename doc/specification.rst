@@ -416,7 +416,10 @@ um wide and 3 x 42 + 2 x 0.288 um high, rounded up to whole rows, and the
 macros cover 16 x 702.2 = 11,236 um2. The first routed slice, at *c* = 19 um,
 came out at 64.8% utilization (standard cells and taps over the core less the
 macros), so the channels are 20 um. The slice is then 160.33 x 126.63 um, and
-the routed slice holds 61.4% (run ``slice_route_3`` in ``runs/``).
+the routed slice held 61.4% (run ``slice_route_3`` in ``runs/``), below the
+62% aimed at. With clock gating it holds 56.1% (``slice_route_7``). The
+outline stays frozen, and the bank channels keep their width because the
+global route still reports overflow in them (section 1).
 
 The link, strap and test pins stand on the north edge on M3 and M5, above
 the slice control and bank 3's last column, and clear of the M5 straps. The
