@@ -419,7 +419,8 @@ macros), so the channels are 20 um. The slice is then 160.33 x 126.63 um, and
 the routed slice held 61.4% (run ``slice_route_3`` in ``runs/``), below the
 62% aimed at. With clock gating it holds 56.1% (``slice_route_7``). The
 outline stays frozen, and the bank channels keep their width because the
-global route still reports overflow in them (section 1).
+global route still reports overflow in them (111 overflowing tracks after
+placement, run ``slice_place_7``).
 
 The link, strap and test pins stand on the north edge on M3 and M5, above
 the slice control and bank 3's last column, and clear of the M5 straps. The
