@@ -54,3 +54,20 @@ top_signoff_14,fpi_top,sign-off (stopped),-9.2,-25.4,,,,,,2026-12-25_fourth_pass
 top_signoff_15,fpi_top,sign-off,-16.9,-30.0,8.1,,0,90108,11494,2026-12-25_fourth_pass.rst
 top_eco_trial_1,fpi_top,ECO trial (slack check),-7.2,-9.7,8.1,,0,,,2026-12-25_fourth_pass.rst
 top_eco_trial_2,fpi_top,ECO trial (slack check),0.0,,6.4,,0,,,2026-12-25_fourth_pass.rst
+top_cg_trial,fpi_top,clock tree (trial with clock gates),-93.6,,,,,96541,11503,2026-12-25_fifth_pass.rst
+slice_route_7,fpi_slice,routed (flow),-0.2,-0.2,10.3,,0,29181,5089,2026-12-25_fifth_pass.rst
+slice_signoff_7,fpi_slice,sign-off,2.9,,10.3,,0,,5002,2026-12-25_fifth_pass.rst
+top_place_16,fpi_top,placement,-229.8,-3002.7,,773,,107861,12226,2026-12-25_fifth_pass.rst
+top_cts_16,fpi_top,clock tree,-62.2,-863.0,,189,,98179,,2026-12-25_fifth_pass.rst
+top_route_16,fpi_top,routed (flow),0.0,0.0,8.2,,0,105495,,2026-12-25_fifth_pass.rst
+slice_b_eco_trial_1,fpi_slice,B ECO trial,-913.8,,-27.7,,0,,,2026-12-25_fifth_pass.rst
+slice_b_eco_trial_2,fpi_slice,B ECO trial,-403.4,,,,0,,,2026-12-25_fifth_pass.rst
+slice_b_eco_trial_3,fpi_slice,B ECO trial,-106.9,-10442.5,3.0,,0,29470,5061,2026-12-25_fifth_pass.rst
+slice_b_eco_trial_4,fpi_slice,B ECO trial,-446.2,-124288.8,-3.1,,0,,,2026-12-25_fifth_pass.rst
+slice_b_eco_trial_5,fpi_slice,B ECO trial,-53.1,-133.8,9.0,,0,,,2026-12-25_fifth_pass.rst
+slice_b_eco_trial_6,fpi_slice,B ECO trial,-0.4,-0.4,10.0,,0,29426,5074,2026-12-25_fifth_pass.rst
+slice_b_eco_trial_7,fpi_slice,B ECO trial,-12.5,-22.5,8.5,,0,,,2026-12-25_fifth_pass.rst
+slice_b_eco_1,fpi_slice,B ECO (flow),-21.8,-43.3,6.9,,0,,,2026-12-25_fifth_pass.rst
+slice_b_eco_1_check,fpi_slice,B sign-off (slack/frozen/equiv),-15.7,-31.4,6.9,,,,,2026-12-25_fifth_pass.rst
+slice_place_7,fpi_slice,placement,-0.8,-0.8,,111,,25344,4763,2026-12-25_fifth_pass.rst
+slice_cts_7,fpi_slice,clock tree,-93.9,-1865.9,,182,,27310,4979,2026-12-25_fifth_pass.rst
