@@ -105,10 +105,9 @@ eco_prepare
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# New registers take the scan twin of their synthesized cell, the clock leaf
-# of their unit's anchor register, and scan_en
+# New registers take the scan twin of their synthesized cell, and the clock
+# leaf and scan enable branch of their unit's anchor register
 array set twin $scan_swap
-set scan_enable [[$block findBTerm scan_en] getNet]
 set new_registers {}
 foreach entry $eco_registers {
   lassign $entry name cell_name master d_net
@@ -122,7 +121,7 @@ foreach entry $eco_registers {
   set db_name [string map {[ \\[ ] \\]} $cell_name]
   set flop [odb::dbInst_create $block [$db findMaster $twin($master)] $db_name]
   [$flop findITerm CLK] connect [note_net [[$anchor findITerm CLK] getNet]]
-  [$flop findITerm SE] connect $scan_enable
+  [$flop findITerm SE] connect [note_net [[$anchor findITerm SE] getNet]]
   $flop setLocation {*}[$anchor getLocation]
   $flop setPlacementStatus PLACED
   set register($name) $flop
