@@ -71,3 +71,6 @@ slice_b_eco_1,fpi_slice,B ECO (flow),-21.8,-43.3,6.9,,0,,,2026-12-25_fifth_pass.
 slice_b_eco_1_check,fpi_slice,B sign-off (slack/frozen/equiv),-15.7,-31.4,6.9,,,,,2026-12-25_fifth_pass.rst
 slice_place_7,fpi_slice,placement,-0.8,-0.8,,111,,25344,4763,2026-12-25_fifth_pass.rst
 slice_cts_7,fpi_slice,clock tree,-93.9,-1865.9,,182,,27310,4979,2026-12-25_fifth_pass.rst
+top_signoff_16,fpi_top,sign-off,0.0,,8.2,,0,,11618,2026-12-25_fifth_pass.rst
+slice_b_eco_2,fpi_slice,B ECO (flow),-15.7,-30.6,7.0,,0,,,2026-12-25_fifth_pass.rst
+slice_b_signoff_2,fpi_slice,B sign-off without function checks,-9.0,-17.8,,,0,,5035,2026-12-25_fifth_pass.rst

@@ -1,38 +1,40 @@
 name,figure,value
-fpi_slice-a,bench_cycles_per_fingerprint,6.62
+fpi_slice-a,bench_cycles_per_fingerprint,6.35
 fpi_slice-a,bench_fill_entries,29695
 fpi_slice-a,bench_fill_records,29696
-fpi_slice-a,bench_occupancy_entries,30691
-fpi_slice-a,bench_power_end_ns,112999
-fpi_slice-a,bench_power_start_ns,106084
-fpi_slice-a,cell_area_um2,5526.81
+fpi_slice-a,bench_occupancy_entries,30699
+fpi_slice-a,bench_power_end_ns,112699
+fpi_slice-a,bench_power_start_ns,105784
+fpi_slice-a,cell_area_um2,5002.46
 fpi_slice-a,core_area_um2,18052.4
 fpi_slice-a,die_area_um2,20302.1
 fpi_slice-a,excepted_endpoints,0
 fpi_slice-a,exceptions,2
-fpi_slice-a,hold_slack_ns,0.010927
+fpi_slice-a,hold_slack_ns,0.010257
 fpi_slice-a,period_ns,0.833
-fpi_slice-a,power_mw,44.1468
-fpi_slice-a,setup_slack_ns,0.000447
-fpi_slice-a,synth_cells,27225
-fpi_slice-a,timed_endpoints,40742
-fpi_slice-a,wire_length_um,319727
-fpi_top-a,bench_cycles_per_fingerprint,6.35
+fpi_slice-a,power_mw,36.7714
+fpi_slice-a,setup_slack_ns,0.002941
+fpi_slice-a,synth_cells,19482
+fpi_slice-a,timed_endpoints,43452
+fpi_slice-a,wire_length_um,287228
+fpi_top-a,bench_cycles_per_fingerprint,6.62
 fpi_top-a,bench_fill_entries,29695
 fpi_top-a,bench_fill_records,29696
-fpi_top-a,bench_occupancy_entries,30699
-fpi_top-a,bench_power_end_ns,112699
-fpi_top-a,bench_power_start_ns,105784
-fpi_top-a,cell_area_um2,11494
+fpi_top-a,bench_kick_chain_cycles,233
+fpi_top-a,bench_kick_step_cycles,7
+fpi_top-a,bench_occupancy_entries,30702
+fpi_top-a,bench_power_end_ns,113059
+fpi_top-a,bench_power_start_ns,106144
+fpi_top-a,cell_area_um2,11617.6
 fpi_top-a,core_area_um2,307137
 fpi_top-a,die_area_um2,307328
 fpi_top-a,excepted_endpoints,38266
 fpi_top-a,exceptions,8
-fpi_top-a,hold_slack_ns,0.008113
+fpi_top-a,hold_slack_ns,0.008223
 fpi_top-a,max_delays_ns,16.833
 fpi_top-a,period_ns,0.833
-fpi_top-a,power_mw,381.689
-fpi_top-a,setup_slack_ns,-0.016928
-fpi_top-a,synth_cells,55825
+fpi_top-a,power_mw,322.67
+fpi_top-a,setup_slack_ns,0
+fpi_top-a,synth_cells,56417
 fpi_top-a,timed_endpoints,48852
-fpi_top-a,wire_length_um,1.34495e+06
+fpi_top-a,wire_length_um,1.36615e+06
