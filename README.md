@@ -34,7 +34,7 @@ pass's bench changes; the top's whole run used the current bench.
 - **Slice, A**: whole run **SIGNOFF PASS** (28 checks). Setup +2.9 ps at SS, hold +10.3 ps, power 36.8 mW in the workload window (44.1 mW before clock gating).
 - **Top, A**: whole run **SIGNOFF FAIL**, 28 checks passed (DRC, LVS, levels, clocks, slack, mutants and coverage among them); one failed: electrical, two repair pins over the 0.32 ns slew limit at SS (0.3406 ns and 0.3249 ns, listed). Setup 0.0 ps and hold +8.2 ps in sign-off; flat timing with the slice netlists meets at every corner; the two setup ends and the port skew of the fourth pass are closed.
 - **Slice, B**: ECO of 287 added cells and 1 moved on the routed A slice (`slice_b_eco_2`). Its sign-off run without the function checks (which CI's B bench run covers in part): frozen, equivalence with the patched synthesis, electrical, DRC, LVS and the rest pass; setup misses by 9.0 ps at two registers of bank 3 (listed). The B top's sign-off was not run in this pass.
-- **Not signed off**: the design is not signed off at every level. Open: the B slice's setup, the die skew (187.9 ps against 120 ps at SS) and the skew inside a slice with its SRAMs (72.3 ps against 60 ps), the top's logic outside the plan's west column, the top's placement estimate, the flow's pessimistic reading of port budgets, the checker's proof of the ECO netlist straight against the patched RTL (`signoff/pending`).
+- **Not signed off**: the design is not signed off at every level. Open: the top's two slew pins, the B slice's setup, the B top's sign-off, the slice's utilization after clock gating (56.1% against 62%), the die skew (187.9 ps against 120 ps at SS) and the skew inside a slice with its SRAMs (72.3 ps against 60 ps), the top's logic outside the plan's west column, the top's placement estimate, the flow's pessimistic reading of port budgets, the checker's proof of the ECO netlist straight against the patched RTL (`signoff/pending`).
 
 CI runs the layout and timing checks of sign-off on the routed slice, the B
 stepping's ECO, bench, equivalence and scan shift, and `check-route` and
