@@ -31,6 +31,13 @@ global_route -start_incremental -allow_congestion
 trim_hold_buffers $hold_margin {func shift}
 if {$close_repair_design} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # test_mode is held by case analysis in both modes, so the timer gives its
+  # tree no slew and repair passes it by, while sign-off's electrical check
+  # still holds it to the limit (two of its repeaters on top_route_16 drove
+  # 0.34 ns). It is freed for one more repair of slew and load.
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  read_mode func
 }
 repair_timing -setup -setup_margin $close_setup_margin
 repair_timing -hold -hold_margin $hold_margin

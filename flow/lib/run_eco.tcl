@@ -291,9 +291,11 @@ check_placement
 
 # A register far from the patch drives the patch's loads through a buffer
 # beside it, so that the register sees a short stub and the buffer the long
-# wire
+# wire. With the patch's cells free to change threshold, a reach of 50 um
+# meets timing with 24 buffers, where 40 um took 44 and broke the budget of
+# 300 added cells.
 set eco_source_buffer BUFx4_ASAP7_75t_R
-set eco_source_reach  40
+set eco_source_reach  50
 set source_buffers 0
 set buffer_master [$db findMaster $eco_source_buffer]
 set sources {}
