@@ -7,9 +7,11 @@
 # sign-off does, so that only the patch's paths miss
 set_signoff_aim -placed
 
-# Cells on failing paths are sized up, buffered or rebuilt, and nothing is
-# sized down, swapped in threshold or moved
+# Patch cells on failing paths are sized up, swapped to a faster threshold,
+# buffered or rebuilt; nothing is sized down or moved. The cells of A are
+# held by dont_touch, so none of this reaches them. With threshold swaps
+# barred, slice_b_eco_2 kept -9 ps on a cone of twelve RVT cells.
 repair_timing -setup -setup_margin $::eco_setup_floor \
-              -skip_size_down -skip_vt_swap -skip_cell_moves -skip_placing_again \
+              -skip_size_down -skip_cell_moves -skip_placing_again \
               -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 0 -hold_missed_only
