@@ -1,10 +1,12 @@
 name,figure,value
-fpi_slice-a,bench_cycles_per_fingerprint,6.35
+fpi_slice-a,bench_cycles_per_fingerprint,6.62
 fpi_slice-a,bench_fill_entries,29695
 fpi_slice-a,bench_fill_records,29696
-fpi_slice-a,bench_occupancy_entries,30699
-fpi_slice-a,bench_power_end_ns,112699
-fpi_slice-a,bench_power_start_ns,105784
+fpi_slice-a,bench_kick_chain_cycles,233
+fpi_slice-a,bench_kick_step_cycles,7
+fpi_slice-a,bench_occupancy_entries,30702
+fpi_slice-a,bench_power_end_ns,113059
+fpi_slice-a,bench_power_start_ns,106144
 fpi_slice-a,cell_area_um2,5002.46
 fpi_slice-a,core_area_um2,18052.4
 fpi_slice-a,die_area_um2,20302.1
@@ -12,7 +14,7 @@ fpi_slice-a,excepted_endpoints,0
 fpi_slice-a,exceptions,2
 fpi_slice-a,hold_slack_ns,0.010257
 fpi_slice-a,period_ns,0.833
-fpi_slice-a,power_mw,36.7714
+fpi_slice-a,power_mw,36.8277
 fpi_slice-a,setup_slack_ns,0.002941
 fpi_slice-a,synth_cells,19482
 fpi_slice-a,timed_endpoints,43452
