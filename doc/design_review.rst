@@ -16,7 +16,8 @@ through the plan, the fix that was made to it, and the test or run that covers
 it. Findings DR-18 to DR-21 come from a second reading of the plan against the
 requirements and changed the interface (chunk ID ranges, the first-beat flag
 and resets synchronized on assertion) and the top floorplan (62 um bands). Findings DR-22 to DR-25 came from the
-project's own runs after the RTL freeze.
+project's own runs after the RTL freeze, and DR-26 to DR-33 from the review
+of the top's placement in section 2.
 
 The table gives the status of each cover at the commit that the README names.
 A cover marked *planned* is added by the milestone named in it.
@@ -257,3 +258,100 @@ A cover marked *planned* is added by the milestone named in it.
        the routed DEF, and the routing stage ends with a closing round on it.
      - ``scripts/compare_parasitics.py`` and the comparison in
        ``runs/2026-12-25_fifth_pass.rst``; the top's setup in sign-off.
+
+2. Review of the top's placement
+================================
+
+The specification's section 8.2 was changed in the sixth pass: the top's
+logic keeps no placement regions, and the link stages (crossbar and resolver)
+stand in the middle of the south band where the slices' links meet, where
+the plan had held the units in the west column. One reviewer, given only the
+requirements, the specification and the change, worked concrete cases
+through it. The reviewer found that the change contradicts no requirement
+(the requirements fix the outline, the two rows, the clock pin at the
+south-west corner and the pin edges, not where the units stand) and that
+both long hops of the kick step fit in the period from the middle of the
+band. The findings below are open unless the fix column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - The north row's links must reach the south band. Straight across
+       both rows and the central channel they run about 265 um over slices
+       on M7 with repeaters only in the 12 um channel; down the west column
+       they make slice 3's kick hop 1.3 to 1.4 mm (525 to 568 ps against
+       575 ps). The specification does not say which.
+     - Should fix
+     - Open. On ``top_route_17`` the worst register end at SS is slice 0's
+       kick link to the crossbar (+1.3 ps in the flow): 306 ps inside the
+       slice and 620 ps of repeaters and wire, far more than its Manhattan
+       length needs.
+     - A global route report of the north row's link nets (layers, where
+       they cross, repeater positions) and the extracted path from slice 3's
+       kick pin to the crossbar. Not run.
+   * - DR-27
+     - With no regions, nothing holds the units where section 8.2 puts them:
+       a rebuild or a tool change can place them elsewhere, and the
+       floorplan check cannot test a position that nothing sets.
+     - Should fix
+     - Open.
+     - A floorplan check of the bounding boxes of the crossbar and the
+       resolver's response registers and of the longest link. Not written.
+   * - DR-28
+     - Sections 2 and 5.2 still gave the links of the west column (0.8 mm,
+       640 um east and 165 um north of the crossbar), and section 8.2 still
+       sized the column for links that descend it.
+     - Should fix
+     - Sections 2 and 5.2 give the links from the middle of the south band
+       and the measured worst link; the column's width is kept with its
+       derivation, since the outline is frozen.
+     - Document change in this pass.
+   * - DR-29
+     - The result queue's place is defined two ways. With the queue in the
+       middle of the band and a result pin at the north-west corner the
+       path is about 805 um (322 ps), leaving about 50 ps on the result
+       outputs and about 40 ps on ``m_axis_tready``.
+     - Should fix
+     - Open.
+     - The SS reports of the ``m_axis_*`` and ``s_axis_*`` port paths on the
+       routed top. The routed top meets them in sign-off (slack check), but
+       their margins were not read for this finding.
+   * - DR-30
+     - The clock branches to the top's own registers in the south band must
+       cross the south row, pass a gap between slices or come back down the
+       column. The die skew already uses 115.7 of 120 ps from the slices'
+       sinks alone, so any top register earlier than about 472 ps breaks it.
+     - Should fix
+     - Open, with the die skew miss in ``signoff/pending``.
+     - ``make check-clock-tree`` (die skew 187.9 ps at SS, listed).
+   * - DR-31
+     - Both rows' links and the top's logic crowd the south band near the
+       crossbar (about 48% of the M4 and M6 tracks for links alone), while
+       the north band carries no logic.
+     - Should fix
+     - Open.
+     - Global route overflow split by region after placement and after the
+       tree. Not run.
+   * - DR-32
+     - The reason given for keeping the crossbar's input and output
+       registers with its arbitration was off: with the output registers at
+       the slices the cycle carries arbitration and one link (about 654 ps
+       against 575 ps), not two links.
+     - Note
+     - Section 8.2 gives that reason.
+     - Document change in this pass.
+   * - DR-33
+     - The specification did not say which slice stands where, though its
+       link table and the scan chains depend on it.
+     - Note
+     - Section 8.2 numbers the slices: 0 to 3 in the north row and 4 to 7
+       in the south row, each from west to east.
+     - Document change in this pass. ``check-floorplan`` checks the rows,
+       orientations and channels, not the numbering.

@@ -107,7 +107,7 @@ Top, logic             63,900    1         Repair sizes and rebuilds the stream
                                            pipeline's logic for the period
 Top, registers         9,400     1         Link registers at both ends of every
                                            slice link and the resolver's window
-Top, repeaters         14,300    1         Links of up to 0.8 mm to the far slices
+Top, repeaters         14,300    1         Links of up to 0.65 mm to the far slices
 Top, hold buffers      1,500     1         Link inputs of the slices take a 50 ps
                                            hold allowance
 Top, clock and ports   1,100     1         Clock tree, port buffers, scan lockups
@@ -278,17 +278,20 @@ kick queue's read side without a register at the port, because a register
 there would add a cycle to every kick. Its input budget is therefore 500 ps,
 which leaves the slice 308 ps after the 25 ps of uncertainty for a buffer
 tree to about 100 enables and the register's setup. On the top's side a
-register, an inverter and 0.8 mm of repeated wire take about 60 + 20 + 320 =
-400 ps, within the 500 ps. Sign-off checks both sides.
+register, an inverter and 0.65 mm of repeated wire take about 60 + 20 + 260 =
+340 ps, within the 500 ps. Sign-off checks both sides.
 
-The two long hops are the top's critical paths. On the outline of section 8
-the farthest slice port lies about 640 um east and 165 um north of the
-crossbar, or about 0.8 mm of wire. The period less 25 ps of uncertainty, 120 ps
-of skew and about 80 ps of register overhead leaves about 600 ps, and 5% derate
-brings it to about 575 ps. Repeated wire on M6 and M7 costs about 40 ps per
-100 um, so 0.8 mm needs about 320 ps and the hop closes with about 250 ps to
-spare. If placement misses, registers move along the links and the cycle count
-stays at 7.
+The two long hops are the top's critical paths. With the crossbar in the
+middle of the south band (section 8.2) the farthest slice port, slice 3's,
+lies about 340 um east and 300 um north of it, or about 0.65 mm of wire. The
+period less 25 ps of uncertainty, 120 ps of skew and about 80 ps of register
+overhead leaves about 600 ps, and 5% derate brings it to about 575 ps.
+Repeated wire on M6 and M7 costs about 40 ps per 100 um, so 0.65 mm needs
+about 260 ps. The routed links take far longer than this estimate: on
+``top_route_17`` the worst register end at SS is slice 0's kick link into the
+crossbar, with 306 ps inside the slice to its pin and 620 ps of repeaters and
+wire to the register, which meets setup by 1.3 ps in the flow. If placement
+misses, registers move along the links and the cycle count stays at 7.
 
 The chunker's loop is one 32-bit add per byte position, since the gear values
 of a beat are summed one stage ahead. Each CRC update is one 64-bit matrix of
@@ -430,22 +433,70 @@ kept in one cluster, with free sites beside it for the B stepping.
 8.2 Top
 -------
 
-The slices stand in two rows of four with 12 um channels between them. The
+The slices stand in two rows of four with 12 um channels between them,
+``u_slice_0`` to ``u_slice_3`` in the north row and ``u_slice_4`` to
+``u_slice_7`` in the south row, each from west to east. The
 north row is placed R0 and the south row MX, so every data port faces the die's
 outer edge and every clock pin faces the central channel. A band along the
-north and south edges carries the links and their repeaters, and a west column
-holds the chunker, fingerprinter, resolver and crossbar beside the stream and
-result pins.
+north and south edges carries the links and their repeaters. The west column
+holds the clock trunk and the buffers of the stream, result and APB pins.
 
 At the west end of a band the links of four slices run side by side, 1,120
 wires on the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch). Keeping
 them within half of the tracks needs a band of 1,120 / (0.5 x (1/0.048 +
 1/0.064)) = 61.4 um, so each band is at least 62 um. The same rule for the
-1,120 wires that descend the west column on M5 and M7 needs at least 62 um of
-column. With the 160.33 x 126.63 um slice the die is 2 x 126.63 + 12 + 2 x 62 =
+1,120 wires that were to descend the west column on M5 and M7 gave it at
+least 62 um, and the column keeps that width in the frozen outline. With the 160.33 x 126.63 um slice the die is 2 x 126.63 + 12 + 2 x 62 =
 389.3 um high, which rounds to 392 um, and a 2:1 outline is 784 x 392 um. The
 slices then take 4 x 160.33 + 3 x 12 = 677.3 um of the width, the west column
 is 106.7 um wide, and each band is 63.3 um.
+
+The top's own logic is placed without regions. The crossbar and the resolver
+are the link stages of the top, and they stand where the links of the eight
+slices meet, in the middle of the south band. The chunker, the fingerprinter
+and the APB registers stand between them and the west column.
+
+The kick step of 7 cycles has two long hops, from the slice's kick register
+to the crossbar's input register and from the crossbar's output register to
+the next slice's request register. Each hop carries one link and nothing else,
+so the crossbar's input and output registers stand with its arbitration.
+With the input registers at the slices, the request and grant loop would
+carry two links, about 1.3 mm. With the output registers there, the cycle
+would carry the arbitration (about 400 ps) and one link (about 260 ps),
+against about 575 ps. The resolver's response registers likewise stand with
+the resolver.
+
+The link lengths follow from where these registers stand. The slices' link
+pins lie on their outer edges between x = 198 and 783 um. The lengths below
+are Manhattan distances from the registers to the farthest pin of their link.
+
+=====================================  ===============  =====================
+Link registers                         Longest link     Link
+=====================================  ===============  =====================
+West column, from y = 203 to 239 um    about 830 um     Crossbar to slice 7
+Middle of the south band               about 650 um     Slice 3 to resolver
+=====================================  ===============  =====================
+
+Held in the west column by placement regions, the units took longer links
+and failed more setup at the placement stage's global route than in the
+placer's own arrangement. The link stages are the crossbar and the
+resolver's response registers. The figures are from the west column trials
+of the sixth pass's run record, against the placement of ``top_route_16``.
+
+=====================================  ==========  ============  ===========
+Units held in the west column          WNS (ps)    TNS (ps)      Tracks over
+=====================================  ==========  ============  ===========
+None (``top_route_16``)                -0.0        0.0           773
+All five                               -1,272.2    -313,321.9    21,411
+All but the link stages                -218.8      -16,967.3     18,345
+Chunker, fingerprinter, APB            -142.7      -20,094.9     6,162
+Chunker and APB                        -23.1       -146.8        323
+=====================================  ==========  ============  ===========
+
+With the chunker and the APB registers held in the column, the top routed to
+-1.4 ps at SS against 0.0 ps without regions, and its overflow after the
+clock tree rose from 189 to 872 tracks. The top's logic therefore keeps no
+regions.
 
 The top's clock trunk runs from the south-west pin up the west column to the
 central channel. The tree starts at the trunk's head, and its branches run east
