@@ -25,6 +25,22 @@ foreach {check path_delay} {setup max hold min} {
   report_line [format "%-34s %s" "$check violating endpoints" $violations]
 }
 
+# The scan lockup latches borrow time, so the setup WNS above reads 0.0 ps
+# at best. The worst setup slack at edge-triggered registers is given too.
+set flop_worst ""
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && ($flop_worst eq "" || $slack < $flop_worst)} {
+    set flop_worst $slack
+  }
+}
+if {$flop_worst eq ""} {
+  report_result "setup WNS at flip-flops" "no flip-flop timed" ">= 0 ps" 0
+} else {
+  report_result "setup WNS at flip-flops" [format "%.1f ps" $flop_worst] ">= 0 ps" \
+                [expr {$flop_worst >= 0.0}]
+}
+
 # ------------------------------------------------------------
 # Worst paths, in the log only
 # ------------------------------------------------------------
