@@ -157,6 +157,10 @@ proc graft_sink {iterm pin target tolerance buffer_master reach} {
     if {[$net getSigType] ne "CLOCK" || $net eq [$iterm getNet]} {
       continue
     }
+    # A graft would load the east leg and make its slices late
+    if {[string match clock_leg_* [$net getName]]} {
+      continue
+    }
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
@@ -235,11 +239,8 @@ proc exclusive_chain {iterm} {
   return $chain
 }
 
-proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
-  set block [ord::get_db_block]
-  set inside [slice_insertion $liberty]
-  estimate_parasitics -placement
-
+# Mean arrival of the top's own registers of clk
+proc top_register_mean {} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -252,8 +253,17 @@ proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
   if {$count == 0} {
     error "no register of clk has an arrival"
   }
-  set target [expr {$total / $count - $inside}]
-  puts [format "slice clock pins: target %.1f ps (registers %.1f ps, slice insertion %.1f ps)" $target [expr {$total / $count}] $inside]
+  return [expr {$total / $count}]
+}
+
+proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
+  set block [ord::get_db_block]
+  set inside [slice_insertion $liberty]
+  estimate_parasitics -placement
+
+  set mean [top_register_mean]
+  set target [expr {$mean - $inside}]
+  puts [format "slice clock pins: target %.1f ps (registers %.1f ps, slice insertion %.1f ps)" $target $mean $inside]
 
   set slices {}
   foreach inst [$block getInsts] {
@@ -261,7 +271,13 @@ proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
       lappend slices $inst
     }
   }
+  # The leg's slices keep the leg. Its estimate prices the wires as M5's,
+  # while the router takes them up to M6 and M7, so a graft chosen on the
+  # estimate would put them later.
   foreach inst $slices {
+    if {[lsearch -exact $::clock_leg_slices [$inst getName]] >= 0} {
+      continue
+    }
     set clock_pin [$inst findITerm clk]
     set pin [$inst getName]/clk
     set removed 0
@@ -287,7 +303,6 @@ proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
   # A lone register far from the others, such as a slice's reset stage in
   # its band, gets a padded branch of its own: one later than the mean by
   # more than the tolerance loses buffers from it
-  set mean [expr {$total / $count}]
   set trimmed 0
   set grafted 0
   set still_late {}
@@ -320,4 +335,111 @@ proc trim_slice_branches {slice_master liberty tolerance pad_buffer} {
 set ::clock_tree_built 1
 read_mode func
 set slice_view [lsearch -inline -glob $::env(FLOW_LIBERTY_SS) *${slice_master}_SS.lib]
+
+# ------------------------------------------------------------
+# East leg
+# ------------------------------------------------------------
+
+# The east slices' pins lie 700 um from the trunk's head, and the tree
+# reached them through eight of its own levels about 100 ps after the
+# other slices. They are taken off the tree and fed by a leg of large
+# buffers from the trunk's head along the channel. The leg is built after
+# the tree, so the tree builder never sees it.
+set leg_pins {}
+foreach name $clock_leg_slices {
+  lappend leg_pins [[$block findInst $name] findITerm clk]
+}
+
+# Tree buffers left without loads go, back to the first one with others
+foreach iterm $leg_pins {
+  set net [$iterm getNet]
+  $iterm disconnect
+  while {[llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+set leg_end_x 0
+foreach iterm $leg_pins {
+  lassign [$iterm getAvgXY] found x y
+  set leg_end_x [expr {max($leg_end_x, $x / double($dbu))}]
+}
+set leg_points [list $trunk_column_x]
+for {set x [expr {$trunk_column_x + $clock_leg_step}]} {$x < $leg_end_x - 0.5 * $clock_leg_step} {set x [expr {$x + $clock_leg_step}]} {
+  lappend leg_points $x
+}
+lappend leg_points [expr {$leg_end_x - 2.0}]
+
+create_ndr -name clock_leg_rule -spacing $clock_leg_spacing
+# The leg's head sits beside the trunk's last buffer and shares its input,
+# so that the leg's wire adds no load to the tree's root
+set master [[ord::get_db] findMaster $clock_leg_buffer]
+set leg_net [[[$block findInst clock_trunk_[expr {[llength $trunk_points] - 1}]] findITerm A] getNet]
+set index 0
+foreach x $leg_points {
+  set buffer [odb::dbInst_create $block $master clock_leg_$index]
+  $buffer setLocation [expr {int($x * $dbu)}] [expr {int($channel_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_leg_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leg_net
+  [$buffer findITerm Y] connect $net
+  if {$index > 0} {
+    assign_ndr -ndr clock_leg_rule -net [$leg_net getName]
+  }
+  set leg_net $net
+  incr index
+}
+foreach iterm $leg_pins {
+  $iterm connect $leg_net
+}
+detailed_placement
+estimate_parasitics -placement
+foreach iterm $leg_pins {
+  set name [[$iterm getInst] getName]/clk
+  puts [format "clock leg: %d buffers to %s, %.1f ps" $index $name [get_property [get_pins $name] arrival_max_rise]]
+}
+
+# The leg cannot come earlier, so the tree's root waits for it instead.
+# Buffers go in front of the trunk's last buffer, after the leg's tap, until
+# the slices' target is within the tolerance of the leg's arrival.
+set trunk_last [$block findInst clock_trunk_[expr {[llength $trunk_points] - 1}]]
+lassign [$trunk_last getLocation] wait_x wait_y
+set master [[ord::get_db] findMaster $slice_pad_buffer]
+set leg_arrival [get_property [get_pins [lindex $clock_leg_slices 0]/clk] arrival_max_rise]
+set inside [slice_insertion $slice_view]
+set wait 0
+while {[top_register_mean] - $inside < $leg_arrival - $slice_pin_tolerance && $wait < 8} {
+  set input [$trunk_last findITerm A]
+  set net [$input getNet]
+  set buffer [odb::dbInst_create $block $master clock_wait_$wait]
+  $buffer setLocation $wait_x $wait_y
+  $buffer setPlacementStatus PLACED
+  set wait_net [odb::dbNet_create $block clock_wait_net_$wait]
+  $wait_net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $wait_net
+  $input connect $wait_net
+  incr wait
+  estimate_parasitics -placement
+}
+if {$wait == 8} {
+  puts "clock root: stopped at 8 buffers, the slice target still short of the leg"
+}
+puts [format "clock root: %d buffers in front, slice target %.1f ps" $wait [expr {[top_register_mean] - $inside}]]
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------
+# Slice trims
+# ------------------------------------------------------------
+
 trim_slice_branches $slice_master $slice_view $slice_pin_tolerance $slice_pad_buffer

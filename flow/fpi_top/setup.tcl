@@ -108,8 +108,24 @@ set slice_pad_buffer       BUFx4_ASAP7_75t_SL
 set slice_graft_reach      300
 set register_graft_reach   150
 
+# The east slices take a leg of their own from the trunk's head, with
+# buffers every 100 um as on the trunk. Wires of three times the width read
+# 22 ohm/um in sign-off's extraction against 14 on plain M6, and put the
+# pins 18 ps later than the tree had, so the leg keeps the tree's own rule
+# of plain width and twice the spacing.
+set clock_leg_slices  {u_slice_3 u_slice_7}
+set clock_leg_buffer  BUFx16f_ASAP7_75t_SL
+set clock_leg_step    100.0
+set clock_leg_spacing *2
+
 # Repair aims this far past setup and hold, in ps
 set setup_margin 5
+
+# Flat timing takes the output budgets from the register nearest the mean
+# of every register, the slices' included, and read m_axis_tdata[51] 11.7 ps
+# tighter than the flow (-0.9 against +10.8 ps). The closing round aims
+# further past zero on the top.
+set close_setup_margin 15
 
 # Timing as sign-off reads it, by the library's tables on the extracted
 # wires, with no allowance for switching neighbours. On the routed top that

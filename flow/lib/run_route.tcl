@@ -50,7 +50,9 @@ run_hook route
 
 # Setup is repaired past zero by this much on sign-off's extraction, and
 # slew and capacitance too where the level asks for it
-set close_setup_margin 3
+if {![info exists close_setup_margin]} {
+  set close_setup_margin 3
+}
 if {![info exists close_repair_design]} {
   set close_repair_design 0
 }
