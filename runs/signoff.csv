@@ -19,6 +19,26 @@ fpi_slice-a,setup_slack_ns,0.002941
 fpi_slice-a,synth_cells,19482
 fpi_slice-a,timed_endpoints,43452
 fpi_slice-a,wire_length_um,287228
+fpi_slice-b,bench_cycles_per_fingerprint,6.69
+fpi_slice-b,bench_fill_entries,29695
+fpi_slice-b,bench_fill_records,29696
+fpi_slice-b,bench_kick_chain_cycles,233
+fpi_slice-b,bench_kick_step_cycles,7
+fpi_slice-b,bench_occupancy_entries,30694
+fpi_slice-b,bench_power_end_ns,112939
+fpi_slice-b,bench_power_start_ns,106024
+fpi_slice-b,cell_area_um2,5032.77
+fpi_slice-b,core_area_um2,18052.4
+fpi_slice-b,die_area_um2,20302.1
+fpi_slice-b,excepted_endpoints,0
+fpi_slice-b,exceptions,2
+fpi_slice-b,hold_slack_ns,0.006982
+fpi_slice-b,period_ns,0.833
+fpi_slice-b,power_mw,36.9732
+fpi_slice-b,setup_slack_ns,0.002619
+fpi_slice-b,synth_cells,19640
+fpi_slice-b,timed_endpoints,43592
+fpi_slice-b,wire_length_um,291188
 fpi_top-a,bench_cycles_per_fingerprint,6.62
 fpi_top-a,bench_fill_entries,29695
 fpi_top-a,bench_fill_records,29696
