@@ -53,6 +53,20 @@ endif
 
 MEASURE_SELF_TEST ?= 0
 
+# Port budgets count from the register nearest the mean clock arrival of the
+# level's own registers. Read in a flat session, the top's SDC would take
+# that mean over the slices' registers too, which is not the contract that
+# the hand-off gives. The routed top's sessions therefore read the
+# constraints as the routed top resolves them, written as for hand-off.
+ifeq ($(MEASURE_STAGE),route)
+MEASURE_SDC_DIR := $(MEASURE_DIR)/sdc
+measure_sdc      = $(MEASURE_SDC_DIR)/fpi_top_$(1).sdc
+MEASURE_SDCS    := $(call measure_sdc,func) $(call measure_sdc,shift)
+else
+measure_sdc      = constraints/fpi_top.sdc
+MEASURE_SDCS    :=
+endif
+
 flat-timing check-clock-tree measure-self-test $(MEASURE_VIEWS): LAYOUT_THREADS = $(MEASURE_THREADS)
 
 # ------------------------------------------------------------
@@ -67,6 +81,22 @@ $(MEASURE_DIR)/$(MEASURE_STAGE)/%/netlist.v $(MEASURE_DIR)/$(MEASURE_STAGE)/%/es
 	  MEASURE_PLATFORM=$(PLATFORM) $(call LAYOUT,scripts/flat_timing_views.tcl,$(@D)/views.log)
 
 # ------------------------------------------------------------
+# Constraints of the routed top, one file a mode
+# ------------------------------------------------------------
+
+ifeq ($(MEASURE_STAGE),route)
+$(call measure_sdc,func): $(BUILD)/fpi_top/route.odb flow/lib/write_sdc.tcl constraints/fpi_top.sdc
+	@echo "constraints of the routed top, as for hand-off"
+	@mkdir -p $(@D)
+	@$(call level_env,fpi_top) FLOW_BUILD=$(BUILD)/fpi_top FLOW_HANDOFF=$(@D) \
+	    $(call LAYOUT,flow/lib/write_sdc.tcl,$(@D)/write_sdc.log) || \
+	    { echo "no SDC for fpi_top: $(@D)/write_sdc.log"; exit 1; }
+
+$(call measure_sdc,shift): $(call measure_sdc,func)
+	@test -r $@ || { echo "no shift SDC for fpi_top: $(@D)/write_sdc.log"; exit 1; }
+endif
+
+# ------------------------------------------------------------
 # Flat sessions
 # ------------------------------------------------------------
 
@@ -76,7 +106,7 @@ measure_session = \
   rm -f $(MEASURE_DIR)/$(5).rpt; \
   MEASURE_CORNER=$(2) MEASURE_MODE=$(3) MEASURE_CLOCKS=$(4) \
   MEASURE_PARASITICS=$(MEASURE_PARASITICS) MEASURE_SELF_TEST=$(MEASURE_SELF_TEST) \
-  MEASURE_LEF="$(KIT_LEF)" MEASURE_LIBERTY="$($(2)_LIBS)" MEASURE_SDC=constraints/fpi_top.sdc \
+  MEASURE_LEF="$(KIT_LEF)" MEASURE_LIBERTY="$($(2)_LIBS)" MEASURE_SDC=$(call measure_sdc,$(3)) \
   MEASURE_TOP_NETLIST=$(TOP_NETLIST) MEASURE_BLOCK_NETLIST=$(SLICE_NETLIST) \
   MEASURE_TOP_SPEF=$(call measure_spef,$(TOP_SPEF_DIR),$(2)) \
   MEASURE_BLOCK_SPEF=$(call measure_spef,$(SLICE_SPEF_DIR),$(2)) \
@@ -91,7 +121,7 @@ measure_files = $(TOP_NETLIST) $(SLICE_NETLIST) \
                   $(call measure_spef,$(SLICE_SPEF_DIR),$(corner))) \
                 $(KIT_LEF) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 
-measure-inputs: $(MEASURE_VIEWS) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
+measure-inputs: $(MEASURE_VIEWS) $(MEASURE_SDCS) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 	@mkdir -p $(MEASURE_DIR)
 	@missing=0; \
 	for file in $(sort $(measure_files)); do \
