@@ -74,3 +74,19 @@ slice_cts_7,fpi_slice,clock tree,-93.9,-1865.9,,182,,27310,4979,2026-12-25_fifth
 top_signoff_16,fpi_top,sign-off,0.0,,8.2,,0,,11618,2026-12-25_fifth_pass.rst
 slice_b_eco_2,fpi_slice,B ECO (flow),-15.7,-30.6,7.0,,0,,,2026-12-25_fifth_pass.rst
 slice_b_signoff_2,fpi_slice,B sign-off without function checks,-9.0,-17.8,,,0,,5035,2026-12-25_fifth_pass.rst
+top_route_17,fpi_top,routed (flow),-0.0,0.0,8.2,,0,105513,11990,2026-12-26_sixth_pass.rst
+top_routed_17,fpi_top,sign-off routed checks,0.0,,8.2,,0,,,2026-12-26_sixth_pass.rst
+slice_b_eco_3,fpi_slice,B ECO (flow),-0.1,-0.1,7.0,,0,29397,5119,2026-12-26_sixth_pass.rst
+slice_signoff_7b,fpi_slice,sign-off,2.9,,10.3,,0,,5002,2026-12-26_sixth_pass.rst
+slice_b_signoff_3,fpi_slice,B sign-off,2.6,,7.0,,0,,5033,2026-12-26_sixth_pass.rst
+top_leg_wide,fpi_top,sign-off routed checks,-4.0,,,,0,,,2026-12-26_sixth_pass.rst
+top_leg_plain,fpi_top,sign-off routed checks,0.0,,7.6,,0,,,2026-12-26_sixth_pass.rst
+top_route_18,fpi_top,routed (flow),-0.0,0.0,9.7,,0,105480,11907,2026-12-26_sixth_pass.rst
+top_routed_18,fpi_top,sign-off routed checks,0.0,,9.7,,0,,,2026-12-26_sixth_pass.rst
+slice_skew_50s,fpi_slice,sign-off routed checks,3.0,,10.0,,0,30702,5216,2026-12-26_sixth_pass.rst
+top_west_1,fpi_top,global route,-1272.2,-313321.9,,21411,,144023,,2026-12-26_sixth_pass.rst
+top_west_2,fpi_top,global route,-218.8,-16967.3,,18345,,126210,,2026-12-26_sixth_pass.rst
+top_west_3,fpi_top,global route,-142.7,-20094.9,,6162,,112100,,2026-12-26_sixth_pass.rst
+top_west_4,fpi_top,global route,-150.2,-445.5,,293,,108294,,2026-12-26_sixth_pass.rst
+top_west_5,fpi_top,global route,-23.1,-146.8,,323,,109814,,2026-12-26_sixth_pass.rst
+top_west_5_routed,fpi_top,sign-off routed checks,-1.2,,6.9,,0,110893,12448,2026-12-26_sixth_pass.rst
