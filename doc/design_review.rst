@@ -329,8 +329,11 @@ band. The findings below are open unless the fix column says otherwise.
        column. The die skew already uses 115.7 of 120 ps from the slices'
        sinks alone, so any top register earlier than about 472 ps breaks it.
      - Should fix
-     - Open, with the die skew miss in ``signoff/pending``.
-     - ``make check-clock-tree`` (die skew 187.9 ps at SS, listed).
+     - The east slices take a clock leg of their own and the tree's root
+       waits for it (specification, section 8.2). The top's registers now
+       arrive at 529.0 to 572.3 ps at SS, after the slices' earliest sinks.
+     - ``make check-clock-tree`` on ``top_route_18``: die skew 115.6 ps at
+       SS, 101.6 ps at TT and 93.9 ps at FF.
    * - DR-31
      - Both rows' links and the top's logic crowd the south band near the
        crossbar (about 48% of the M4 and M6 tracks for links alone), while
