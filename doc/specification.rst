@@ -335,10 +335,11 @@ any sink, and skew at most 120 ps over the die and 60 ps within a slice, with
 SRAM clock pins counted as sinks. The insertion is shared as at most 420 ps
 from the pin to every slice clock pin, on LVT clock buffers, and at most 230 ps
 inside a slice. The split was first 400 and 220 ps. The clock-gated slice
-measures 222.5 to 224.4 ps from its pin to its sinks at SS (``slice_route_7``
-in ``top_route_16``), one gate level more than before, so the slice's share
-is 230 ps and the pins keep the remaining 420 ps. The slice pins measure 254.0
-to 368.7 ps, and the latest sink 592.2 ps, 57.8 ps inside the 650 ps. The four macro clocks of a bank pass one clock gate, enabled
+measures 221.8 to 224.7 ps from its pin to its sinks at SS (``slice_route_7``
+in ``top_route_18``), one gate level more than before, so the slice's share
+is 230 ps and the pins keep the remaining 420 ps. The slice pins measure 323.4
+to 364.6 ps, and the latest sink 589.4 ps, 60.6 ps inside the 650 ps. The
+four macro clocks of a bank pass one clock gate, enabled
 for a read, a write-back or the init sweep, because the macro's view charges
 every clock edge.
 
@@ -509,6 +510,15 @@ of the top's mean register arrival less the slice's insertion: a late branch los
 the chain that serves its pin alone, and an early pin gets buffers in front of
 it. A register of the top's own that arrives more than 10 ps after their mean
 likewise loses buffers from a chain that serves it alone.
+
+The east slices (``u_slice_3`` and ``u_slice_7``) have their clock pins about
+700 um from the trunk's head, and the tree reached them about 100 ps after the
+other six. They are taken off the built tree and fed by a leg of their own,
+``BUFx16f`` buffers every 100 um along the central channel, tapped ahead of the
+trunk's last buffer. The leg cannot bring them earlier than about 340 ps at SS,
+so the tree's root waits for it behind three buffers, which delay the tree's
+sinks by about 70 ps. On ``top_route_18`` the die skew is then 115.6 ps at SS
+against 120 ps, set by the spread among the six slices on the tree.
 
 8.3 Power and layers
 --------------------
