@@ -47,16 +47,16 @@ fpi_top-a,bench_kick_step_cycles,7
 fpi_top-a,bench_occupancy_entries,30702
 fpi_top-a,bench_power_end_ns,113059
 fpi_top-a,bench_power_start_ns,106144
-fpi_top-a,cell_area_um2,11617.6
+fpi_top-a,cell_area_um2,11534.4
 fpi_top-a,core_area_um2,307137
 fpi_top-a,die_area_um2,307328
 fpi_top-a,excepted_endpoints,38266
 fpi_top-a,exceptions,8
-fpi_top-a,hold_slack_ns,0.008223
+fpi_top-a,hold_slack_ns,0.009679
 fpi_top-a,max_delays_ns,16.833
 fpi_top-a,period_ns,0.833
-fpi_top-a,power_mw,322.67
+fpi_top-a,power_mw,323.135
 fpi_top-a,setup_slack_ns,0
 fpi_top-a,synth_cells,56417
 fpi_top-a,timed_endpoints,48852
-fpi_top-a,wire_length_um,1.36615e+06
+fpi_top-a,wire_length_um,1.36946e+06
