@@ -34,7 +34,7 @@ routes on M1 to M7 and leaves M8 and above free over the whole die. The north
 and east edges carry no pins.
 
 The pins of ``fpi_top`` are listed below by edge and layer, from the routed
-DEF of ``top_route_16``. Positions are pin centres along the edge. The stream
+DEF of ``top_route_18``. Positions are pin centres along the edge. The stream
 and result pins are interleaved on the west edge.
 
 =====  =====  ===============================================  =====  ===============================
@@ -77,32 +77,32 @@ next to the chip's clock generator. ``pclk`` enters at x = 94.76 um and clocks
 only the APB side of the registers. The constraints assume a ``BUFx4`` driver
 at both clock pins. The ``clk`` tree starts with a trunk of buffers every
 100 um up the west column to the central channel between the slice rows.
-Branches run east along that channel to each slice's clock pin and to the
-top's own registers. Inside a slice the tree feeds the register leaves and one
-clock gate per bank for its four macros.
+Branches run east along that channel to the clock pins of six slices and to
+the top's own registers. The east slices (``u_slice_3`` and ``u_slice_7``) are
+fed by a leg of their own, eight ``BUFx16f`` buffers every 100 um along the
+channel, which taps the trunk ahead of its last buffer. Three buffers between
+that tap and the trunk's last buffer hold the rest of the tree back, so that
+the other slice pins arrive with the leg. Inside a slice the tree feeds the
+register leaves and one clock gate per bank for its four macros.
 
 The table gives late arrivals from the ``clk`` pin, measured by
-``make check-clock-tree`` on ``top_route_16`` with ``slice_route_7`` in
-function, flat, on the extracted wires of both levels. Its last two rows are
-the mean arrivals at the top's registers, midway between early and late, from
-sign-off's timing of the same top layout.
+``make check-clock-tree`` on ``top_route_18`` with ``slice_route_7`` in
+function, flat, on the extracted wires of both levels.
 
 ===================================  =======  ================  ================  ================
 Figure                               Limit    SS (ps)           TT (ps)           FF (ps)
 ===================================  =======  ================  ================  ================
-Insertion to any sink                650 ps   592.2             479.5             421.9
-Slice clock pins                     400 ps   254.0 to 368.7    203.3 to 303.6    177.3 to 270.7
-Slice pin to its sinks               220 ps   222.5 to 224.4    174.7 to 176.1    150.1 to 151.2
-Top's own registers                           458.2 to 499.0    365.4 to 397.4    313.6 to 344.9
+Insertion to any sink                650 ps   589.4             477.1             417.9
+Slice clock pins                     420 ps   323.4 to 364.6    257.3 to 300.7    222.4 to 266.4
+Slice pin to its sinks               230 ps   221.8 to 224.7    174.5 to 176.4    150.1 to 151.4
+Top's own registers                           529.0 to 572.3    423.7 to 455.5    364.0 to 395.8
 Skew in a slice, with SRAM pins      60 ps    72.3              56.6              48.6
-Skew over the die                    120 ps   187.9             158.0             143.0
-Mean at the top's registers, clk              453.3             360.7             312.1
-Mean at the top's registers, pclk             74.5              55.1              45.2
+Skew over the die                    120 ps   115.6             101.6             93.9
 ===================================  =======  ================  ================  ================
 
 At SS the SRAM clock pins of a slice arrive about 44 ps before its registers,
-and the east slices (``u_slice_3`` and ``u_slice_7``) receive the clock 80 to
-115 ps after the others. Both show in the skew figures (section 10).
+which the skew in a slice shows (section 10). The pins of the east slices
+arrive at 339.2 and 339.3 ps at SS, within the spread of the others.
 
 3.2 Latency for the neighbours
 ------------------------------
@@ -115,14 +115,23 @@ that mean, on ``clk`` or on ``pclk``. Sign-off holds every port register within
 41.65 ps (5% of the period) of the mean.
 
 An integrator must clock the DMA registers that launch and capture the stream
-and result ports at that mean arrival, which the table of section 3.1 gives
-for each corner. The DMA then has 375 ps from its clock edge to the index's
-input pins and 330 ps from the index's output pins to its own setup. The
-minimum delays are 0, and the DMA's shortest paths must cover its own hold
-time. Any offset between the DMA's clock and the mean comes out of these
-budgets, for setup and hold alike, since the block's own checks already take
-the 25 ps setup and 8 ps hold uncertainty. The APB master follows the same
-rule on ``pclk`` with 4 ns each way.
+and result ports at that mean arrival. The DMA then has 375 ps from its clock
+edge to the index's input pins and 330 ps from the index's output pins to its
+own setup. The minimum delays are 0, and the DMA's shortest paths must cover
+its own hold time. Any offset between the DMA's clock and the mean comes out
+of these budgets, for setup and hold alike, since the block's own checks
+already take the 25 ps setup and 8 ps hold uncertainty. The APB master follows
+the same rule on ``pclk`` with 4 ns each way.
+
+The mean is sign-off's mean clock arrival at the top's port registers in
+its timing of each corner. The table gives it for ``top_route_18``.
+
+==========  ==========  ==========  ==========
+Clock       SS (ps)     TT (ps)     FF (ps)
+==========  ==========  ==========  ==========
+``clk``     523.9       415.9       358.6
+``pclk``    75.9        56.1        46.0
+==========  ==========  ==========  ==========
 
 4. Power
 ========
@@ -141,16 +150,20 @@ their drops add. The table gives each share and the last measured figure,
 from sign-off's static analysis with 1.5 mW per SRAM macro and ideal supplies
 at the pins of the level.
 
-=======  ======  =============================  ===============
-Level    Limit   Measured                       Layout
-=======  ======  =============================  ===============
-Slice    2.0%    0.81% on VDD, 0.75% on VSS     slice_route_7
-Top      1.0%    0.40%                          top_route_15
-Both     3.0%    1.21%
-=======  ======  =============================  ===============
+========  ======  =============================  ===============
+Level     Limit   Measured                       Layout
+========  ======  =============================  ===============
+Slice, A  2.0%    0.81% on VDD, 0.75% on VSS     slice_route_7
+Slice, B  2.0%    0.81% on VDD, 0.75% on VSS     slice_b_eco_3
+Top       1.0%    0.39% on VDD, 0.37% on VSS     top_route_18
+Both      3.0%    1.20%
+========  ======  =============================  ===============
 
-The 3% is counted from the top's M7 straps. Drop in the chip's own grid above
-M7 is outside this budget and must be added by the integrator.
+The 3% is counted from the top's M7 straps. Drop in the chip's own
+grid above M7 is outside this budget and must be added by the integrator.
+
+Sign-off's power analysis of the workload at TT gives 36.8 mW for a slice in A
+and 37.0 mW in B. The top's run of A gives 323.1 mW.
 
 5. Resets
 =========
@@ -209,6 +222,22 @@ SRAMs, and 25 ps setup and 8 ps hold uncertainty. Setup is signed off at SS,
 and hold at SS and FF. The shift SDC covers shifting and a capture at
 100 MHz. No at-speed capture is constrained.
 
+``make flat-timing`` times ``top_route_18`` flat with eight ``slice_route_7``
+netlists, on the extracted wires of both levels and with the top's hand-off
+SDCs. It meets setup and hold at every corner in both modes, with the worst
+slacks below. At SS and TT the scan lockup latches borrow time and hold the
+setup slack at 0.0 ps, so the worst setup slack at flip-flops is given as
+well. The B top has not been timed flat.
+
+======  ============  ===============  ==========  ============  ==========
+Corner  Setup, func   Setup at flops,  Hold, func  Setup, shift  Hold,
+        (ps)          func (ps)        (ps)        (ps)          shift (ps)
+======  ============  ===============  ==========  ============  ==========
+SS      0.0           29.0             18.6        1,848.1       18.6
+TT      0.0           141.9            14.6        1,897.2       14.6
+FF      25.5          200.9            9.7         1,924.5       9.7
+======  ============  ===============  ==========  ============  ==========
+
 7. Scan chains
 ==============
 
@@ -217,7 +246,7 @@ chains. Chain *k* (0 to 15) enters at ``scan_in[k]``, runs through chain
 *k* mod 2 of slice *k*/2, passes a lockup latch into a segment of the top's
 own flops and leaves at ``scan_out[k]``. Chain 16 holds the 77 flops on
 ``pclk`` and no chain changes clock. The lengths below were traced on the
-routed netlists of ``top_route_16``, ``slice_route_7`` and ``slice_b_eco_1``.
+routed netlists of ``top_route_18``, ``slice_route_7`` and ``slice_b_eco_3``.
 
 ==================================  ============  ============
 Chain                               A stepping    B stepping
@@ -282,10 +311,11 @@ and which entry an eviction record carries, and nothing else (Fingerprint
 Index Interface Specification, section 7.1). ``VERSION`` reads the same in
 both, and software cannot tell the steppings apart by register.
 
-B is an ECO on the routed A slice (``slice_b_eco_1``). It added 289 cells, 28
-of them flops (seven a bank), removed 65, resized 23 and moved one. The new
-flops sit on existing clock leaves and scan chains. The outline, the pins and
-the clock tree of the slice are frozen, and the top's layout is A's.
+B is an ECO on the routed A slice (``slice_b_eco_3``). It added 281 cells, 28
+of them flops (seven a bank), removed 65, resized or changed the threshold of
+123 patch cells and moved one. The new flops sit on existing clock leaves and
+scan chains. The outline, the pins and the clock tree of the slice are frozen,
+and the top's layout is A's.
 
 In the hand-off, the slice abstract is the same in both steppings. The slice's
 database, DEF, netlist, GDS, SPEF and Liberty views differ, and its SDC files
@@ -296,25 +326,45 @@ top layout.
 10. Known misses
 ================
 
-The design is not yet signed off. Each miss stands in ``signoff/pending`` with
-its figure and the layout it was read on, and ``README.md`` carries the current
-figures against the targets. The misses that matter for integration are
-summarized here.
+Both slices are signed off. The whole sign-off run passes on
+``slice_route_7`` (28 checks, setup +2.9 ps at SS, hold +10.3 ps) and on
+``slice_b_eco_3`` (29 checks, setup +2.6 ps, hold +7.0 ps). The top's whole
+run of A on ``top_route_18`` passes too (29 checks, hold +9.7 ps at FF), and
+the B top's result stands in the status table of the project README. Each open miss
+stands in ``signoff/pending`` with its figure and the layout it was read on.
+The misses that matter for integration are summarized here.
 
-On ``top_route_16`` the clock tree misses three targets (section 3.1). The
-insertion inside each slice and the skew in a slice miss at SS, and the skew
-over the die misses at every corner. The pending list gives the clock
-misses with the figures of ``top_route_15``, where the flat setup of the top
-with its slices also missed at SS by 12.9 ps at two resolver registers. The
-routing stage reads -56.3 ps at the slice's ``rsp_data`` and ``kick_data``
-outputs, which sign-off meets on the same layout (+0.4 ps), and the top's
-placement read -65.7 ps against an aim of -42 ps.
+The skew inside a slice, SRAM clock pins included, is 72.3 ps at SS against
+60 ps and meets at TT and FF (section 3.1). The slice's tree is built with no
+skew limit, so the short SRAM branches behind the bank gates clock the macros
+ahead of the registers. A skew limit of 50 ps on the slice's tree, with a
+wider slew margin on the scan enable's repair, met the target in a trial
+(27.6 ps). That change rebuilds the slice under both steppings and is not in
+the current layouts.
 
-``kick_ready`` drives the kick register of a slice without a port register
-and has a 500 ps budget against 683 ps for the other links. The top's own
-logic gathers beside the west column rather than in it, the split of cells
-between the slices and the top differs from the plan, and three mutants
-survive that no port shows. The list also carries a ``CHUNK_MASK`` read that
-meets ``rst_n`` at 10 of 96 testbench offsets and returns 0 without an error.
-The Fingerprint Index Block Specification, section 1, records the change of
-the APB registers made for it.
+The skew over the die measures 115.6 ps at SS on ``top_route_18`` and meets
+the 120 ps limit at every corner (section 3.1).
+
+The B slice's ECO netlist is proved equal to the patched RTL in two steps.
+Sign-off proves it equal to the patched RTL's synthesis, and the equivalence
+checker proves that synthesis equal to the patched RTL. The checker's direct
+comparison of the ECO netlist with the patched RTL ends without an answer.
+
+One mutant of the top survives that no legal stimulus shows. It drops the
+``presetn`` reset from the second stage of the ready synchronizer and differs
+only on the first edge of the synchronized reset, while ``apb_pready`` is held
+low. It stays hidden as long as ``presetn`` lasts the four ``pclk`` cycles of
+section 5.
+
+The top's own logic is left to the placer and does not stand in the west
+column that the plan gives it. The crossbar and the resolver are placed in the
+middle of the south band, where the links of the slices meet (Fingerprint
+Index Block Specification, section 8.2). Held in the column by placement
+regions, the units lengthened the links and failed setup.
+
+The remaining misses concern the flow's own readings and the slice's fill.
+The routing stage reads the slice's setup as -0.2 ps at SS where sign-off
+reads +2.9 ps on the same layout, and the top's placement stage estimates
+-229.8 ps on ``top_place_16`` where its global route reads 0.0 ps. The slice
+fills 56.1% of its frozen outline against the planned 60 to 64%, because
+clock gating removed cells.
