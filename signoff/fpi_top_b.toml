@@ -13,7 +13,7 @@ stepping = "b"
 # The top's layout is A's. Only the slice inside it is B's.
 [files]
 synth = "build/fpi_top/synth.v"
-def   = "build/fpi_top/route.def"
+def   = "build/fpi_top_b/route.def"
 gds   = "build/fpi_top_b/fpi_top.gds"
 
 [[macro]]
