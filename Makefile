@@ -141,11 +141,11 @@ signoff-b: signoff-fpi_slice_b signoff-fpi_top_b equiv-fpi_slice_b equiv-eco-fpi
 signoff-fpi_slice_b: rtl-b $(BUILD)/fpi_slice_b/fpi_slice.gds abstract-fpi_slice_b
 	$(SIGNOFF) run signoff/fpi_slice_b.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/fpi_slice_b
 
-signoff-fpi_top_b: rtl-b $(BUILD)/fpi_top_b/fpi_top.gds $(BUILD)/fpi_top_b/route.def signoff-fpi_slice_b
+signoff-fpi_top_b: rtl-b $(BUILD)/fpi_top_b/fpi_top.gds signoff-fpi_slice_b
 	$(SIGNOFF) run signoff/fpi_top_b.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/fpi_top_b
 
 # The bench on the B stepping, as CI runs it
-function-b: rtl-b $(BUILD)/fpi_top_b/route.def
+function-b: rtl-b
 	$(SIGNOFF) run signoff/fpi_top_b.toml -j $(SIGNOFF_J) \
 	    --only lock,design,bench --out $(SIGNOFF_OUT)/fpi_top_b-function
 

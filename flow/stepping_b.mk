@@ -119,11 +119,6 @@ $(B_TOP)/fpi_top.gds: $(BUILD)/fpi_top/route.odb $(B_SLICE)/fpi_slice.gds script
 	    --black-box fakeram_256x64 --out $@ > $(B_TOP)/gds.log 2>&1 || \
 	    { cat $(B_TOP)/gds.log; exit 1; }
 
-# The B top's own copy of the routed DEF, which sign-off freezes against A's
-$(B_TOP)/route.def: $(BUILD)/fpi_top/route.def
-	@mkdir -p $(B_TOP)
-	@cp $< $@
-
-gds-fpi_top_b: $(B_TOP)/fpi_top.gds $(B_TOP)/route.def
+gds-fpi_top_b: $(B_TOP)/fpi_top.gds
 
 stepping-b: rtl-b gds-fpi_slice_b abstract-fpi_slice_b gds-fpi_top_b

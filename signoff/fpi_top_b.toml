@@ -10,10 +10,11 @@ design  = "build/stepping_b/fpi_top.json"
 [vars]
 stepping = "b"
 
-# The top's layout is A's. Only the slice inside it is B's.
+# The top's layout is A's, read from the same DEF, so there is nothing to
+# freeze against it. Only the slice inside it is B's.
 [files]
 synth = "build/fpi_top/synth.v"
-def   = "build/fpi_top_b/route.def"
+def   = "build/fpi_top/route.def"
 gds   = "build/fpi_top_b/fpi_top.gds"
 
 [[macro]]
@@ -21,8 +22,3 @@ name = "fpi_slice"
 lef  = "build/fpi_slice_b/fpi_slice.lef"
 gds  = "build/fpi_slice_b/fpi_slice.gds"
 lib  = { slow = "build/fpi_slice_b/fpi_slice_SS.lib", typical = "build/fpi_slice_b/fpi_slice_TT.lib", fast = "build/fpi_slice_b/fpi_slice_FF.lib" }
-
-[frozen]
-start  = "build/fpi_top/route.def"
-keep   = ["netlist", "placement", "pins", "outline", "clock_tree"]
-reason = "the B stepping leaves the top's layout as A's"
