@@ -288,10 +288,13 @@ period less 25 ps of uncertainty, 120 ps of skew and about 80 ps of register
 overhead leaves about 600 ps, and 5% derate brings it to about 575 ps.
 Repeated wire on M6 and M7 costs about 40 ps per 100 um, so 0.65 mm needs
 about 260 ps. The routed links take far longer than this estimate: on
-``top_route_17`` the worst register end at SS is slice 0's kick link into the
-crossbar, with 306 ps inside the slice to its pin and 620 ps of repeaters and
-wire to the register, which meets setup by 1.3 ps in the flow. If placement
-misses, registers move along the links and the cycle count stays at 7.
+``top_route_17`` the worst register end at SS was slice 0's kick link into
+the crossbar, with 306 ps inside the slice to its pin and 620 ps of repeaters
+and wire to the register, which met setup by 1.3 ps in the flow. On
+``top_route_18`` the top's registers are clocked about 70 ps later (section
+8.2), the kick links keep 57 ps and more, and the worst register end is in
+the chunker (+29.7 ps). If placement misses, registers move along the links
+and the cycle count stays at 7.
 
 The chunker's loop is one 32-bit add per byte position, since the gear values
 of a beat are summed one stage ahead. Each CRC update is one 64-bit matrix of
