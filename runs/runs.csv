@@ -90,3 +90,6 @@ top_west_3,fpi_top,global route,-142.7,-20094.9,,6162,,112100,,2026-12-26_sixth_
 top_west_4,fpi_top,global route,-150.2,-445.5,,293,,108294,,2026-12-26_sixth_pass.rst
 top_west_5,fpi_top,global route,-23.1,-146.8,,323,,109814,,2026-12-26_sixth_pass.rst
 top_west_5_routed,fpi_top,sign-off routed checks,-1.2,,6.9,,0,110893,12448,2026-12-26_sixth_pass.rst
+top_place_m45,fpi_top,placement,-38.0,,,3561,,109723,,2026-12-26_sixth_pass.rst
+top_place_m45_kept,fpi_top,placement,-70.9,-146.5,,3503,,108851,,2026-12-26_sixth_pass.rst
+top_route_m45_kept,fpi_top,routed (flow),-0.0,,7.3,,0,105927,12104,2026-12-26_sixth_pass.rst
