@@ -230,7 +230,7 @@ check-floorplan and check-route
    meets setup and hold (+8.3 ps).
 
 The flow's own extraction reads both failing links as met (0.0 ps), where
-sign-off's extraction reads them 17 ps slower; laypnr with sign-off's SPEF
+sign-off's extraction reads them 17 ps slower; the layout tool with sign-off's SPEF
 gives sign-off's -16.99 ps.
 
 An ECO trial
@@ -247,7 +247,7 @@ tree of its own:
 Layout                            Setup, SS           Hold
 ================================  ==================  ==========
 ``top_route_15``                  -16.9 ps at 2 ends  +8.1 ps
-one BUFx2 a register              -7.2 ps at 2 ends  +8.1 ps
+one BUFx2 a register              -7.2 ps at 2 ends   +8.1 ps
 two BUFx2 a register              met                 +6.4 ps
 ================================  ==================  ==========
 

@@ -48,25 +48,25 @@ What the second pass left
 Sign-off read the routed top (``top_route_9``) at -117.4 ps, with 148 of its
 176 failing ends on ``s_axis_tvalid``, which enabled the 154 flops of the
 chunker's input buffer. The flow's own reading of the same layout was
--264.0 ps. Two readings of that layout, by laypnr with sign-off's extracted
-parasitics, showed where the flow went wrong:
+-264.0 ps. Two readings of that layout, by the layout tool with sign-off's
+extracted parasitics, showed where the flow went wrong:
 
 ================================================  ==========
 Reading of ``top_route_9`` at SS                  Worst slack
 ================================================  ==========
 sign-off                                          -117.4 ps
-laypnr, tables alone (``set_signoff_aim -placed``) -123.4 ps
-laypnr, no aim (``set_signoff_aim -off``)         -123.4 ps
-laypnr, switching neighbours at 1.5               -202.3 ps
-laypnr, switching neighbours at 2 (the flow's)    -264.0 ps
+layout tool, library tables alone                 -123.4 ps
+layout tool, no sign-off aim                      -123.4 ps
+layout tool, switching neighbours at 1.5          -202.3 ps
+layout tool, switching neighbours at 2 (flow's)   -264.0 ps
 ================================================  ==========
 
 Sign-off times each corner by the library's tables on one extraction; the
 flow had aimed its repairs at an allowance for switching neighbours that
 sign-off does not make. Under that allowance the repairs cut long wires into
 short stages: ``u_slice_3/rsp_data[80]`` ran along the north band on M4 with
-a BUFx12f every 15.6 um, 38 buffers and 795 ps to the resolver. laypnr's
-``report_failing_paths`` on the tree database put the link wires at 1.29 to
+a BUFx12f every 15.6 um, 38 buffers and 795 ps to the resolver. The layout
+tool's report of failing paths on the tree database put the link wires at 1.29 to
 1.94 ns a millimetre, against 0.32 to 0.33 for the best wire.
 
 Trials at global routing, from ``top_route_9``'s tree database, each the
@@ -111,7 +111,7 @@ top_route_10    the changes above                                   -77.2 ps    
                                                                                 tracks      3,216
                                                                                             violations
 top_route_11    no rows in the channels between slice columns       -54.7 ps    412 tracks  0.0 ps, hold
-                                                                    (-30.3 at                +7.1 ps,
+                                                                    (-30.3 at               +7.1 ps,
                                                                     global                  0 violations
                                                                     route)
 ==============  ==================================================  ==========  ==========  =============

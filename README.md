@@ -19,61 +19,79 @@ bank picks the entry to evict (specification, section 10).
 
 ## Status
 
-This is the fifth pass. It gates the slice's registers, gives the flow
-sign-off's extraction and a closing round on it, balances the top's clock
-tree by grafting late slice pins onto earlier nets, and makes the B stepping
-as an ECO on the routed A slice. Every miss is listed with its figure in
+This is the sixth pass. It repairs the top's `test_mode` tree, closes the
+B stepping's victim path, gives the east slices a clock leg of their own so
+that the die skew meets 120 ps, derives the top's placement from the west
+column trials into the specification, and runs the whole sign-off at both
+levels of both steppings. Every miss is listed with its figure in
 `signoff/pending`, and each run that decided something has a row in
-`runs/runs.csv` and a record in `runs/` (`runs/2026-12-25_fifth_pass.rst`
+`runs/runs.csv` and a record in `runs/` (`runs/2026-12-26_sixth_pass.rst`
 for this pass). The figures below come from the layouts built at commit
-`b502507` (slice `slice_route_7`, top `top_route_16`) and `3d28e3f` (B
-slice `slice_b_eco_2`); later commits change only the pending list and
-documents. The slice's whole run used the bench of `1b6d893`, before this
-pass's bench changes; the top's whole run used the current bench.
+`e8c06bb` (slice `slice_route_7`, top `top_route_18`) and `c3be14d` (B slice
+`slice_b_eco_3`), signed off from commits `66e9bfc` (slice A), `cddc320`
+(slice B), `febe740` (top A) and `955429d` (top B); later commits change only
+the measurement scripts, the B top's sign-off configuration (no frozen
+table), documents and records.
 
-- **Slice, A**: whole run **SIGNOFF PASS** (28 checks). Setup +2.9 ps at SS, hold +10.3 ps, power 36.8 mW in the workload window (44.1 mW before clock gating).
-- **Top, A**: whole run **SIGNOFF FAIL**, 28 checks passed (DRC, LVS, levels, clocks, slack, mutants and coverage among them); one failed: electrical, two repair pins over the 0.32 ns slew limit at SS (0.3406 ns and 0.3249 ns, listed). Setup 0.0 ps and hold +8.2 ps in sign-off; flat timing with the slice netlists meets at every corner; the two setup ends and the port skew of the fourth pass are closed.
-- **Slice, B**: ECO of 287 added cells and 1 moved on the routed A slice (`slice_b_eco_2`). Its sign-off run without the function checks (which CI's B bench run covers in part): frozen, equivalence with the patched synthesis, electrical, DRC, LVS and the rest pass; setup misses by 9.0 ps at two registers of bank 3 (listed). The B top's sign-off was not run in this pass.
-- **Not signed off**: the design is not signed off at every level. Open: the top's two slew pins, the B slice's setup, the B top's sign-off, the slice's utilization after clock gating (56.1% against 62%), the die skew (187.9 ps against 120 ps at SS) and the skew inside a slice with its SRAMs (72.3 ps against 60 ps), the top's logic outside the plan's west column, the top's placement estimate, the flow's pessimistic reading of port budgets, the checker's proof of the ECO netlist straight against the patched RTL (`signoff/pending`).
+**Release 1.0** is this commit. Both steppings pass the whole sign-off at
+both levels on the layouts named above, and a CI trial on a clean clone
+rebuilt those layouts byte for byte (routed DEFs and the top's GDS). The four
+whole runs were made one at a time from clones at the commits named, not by
+one `make signoff`. Build A with `make gds abstract`, B with
+`make stepping-b`, and the hand-off views of both with `make handoff`
+(`doc/integration.rst`). The misses below are not sign-off failures; they stand
+against the requirements, the plan or the project's own targets.
+
+- **Slice, A**: whole run **SIGNOFF PASS** (28 checks). Setup +2.9 ps at SS, hold +10.3 ps, power 36.8 mW in the workload window.
+- **Slice, B**: whole run **SIGNOFF PASS** (29 checks, frozen against A's routed slice). ECO of 281 added cells and 1 moved; setup +2.6 ps, hold +7.0 ps, power 37.0 mW.
+- **Top, A**: whole run **SIGNOFF PASS** (29 checks, DRC with 258 rules clean, LVS, levels, mutants 29 of 30 and 20 of 20, coverage 100% and 99.8%). Hold +9.7 ps at FF, power 323.1 mW, static drop 0.39%. Flat timing with the eight slice netlists meets every corner and mode.
+- **Top, B**: whole run **SIGNOFF PASS** (29 checks) on A's top layout with the B slice's views, GDS and bench. Hold +9.7 ps, power 324.3 mW; mutants 28 of 30 and 20 of 20 (a second survivor, in B's victim select, is listed).
+- **Open**: the skew inside a slice with its SRAMs (72.3 ps at SS against 60 ps; a trial met it, not yet taken in), the slice's utilization after clock gating (56.1% against 62%), the top's logic outside the plan's west column (the specification now derives the placement as built), the top's placement estimate, the flow's pessimistic reading of port budgets, the checker's proof of the ECO netlist straight against the patched RTL, one top mutant that no legal stimulus shows and one B mutant that the bench misses (`signoff/pending`). Four findings of the review of the top's placement are open (design review, section 2).
+
+The top's setup of 0.0 ps in sign-off comes from the scan lockup latches,
+which borrow time; its worst flip-flop end reads +29.0 ps at SS in flat
+timing.
 
 CI runs the layout and timing checks of sign-off on the routed slice, the B
 stepping's ECO, bench, equivalence and scan shift, and `check-route` and
-`check-floorplan` on the routed top; the top's whole run takes about 90
-minutes and runs under `make signoff`. See `tools/README.rst` for the tool
-that runs each step.
+`check-floorplan` on the routed top; the top's whole runs take about 75
+minutes each and run under `make signoff`. See `tools/README.rst` for the
+tool that runs each step.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup at SS, OCV and uncertainty in | 833 ps, slack >= 0 | slice +2.9 ps; top 0.0 ps (sign-off), 0.0 ps flat with the slice netlists; B slice -9.0 ps at 2 ends | open: B slice |
+| Setup at SS, OCV and uncertainty in | 833 ps, slack >= 0 | slice +2.9 ps; B slice +2.6 ps; top 0.0 ps in sign-off (the lockup latches), flip-flops +29.0 ps flat with the slice netlists; B top 0.0 ps (the lockup latches) | met |
 | Setup in scan shift | slack >= 0 | met at both levels and every corner | met |
-| Hold at FF | slack >= 0 | slice +10.3 ps; top +8.2 ps (sign-off), +8.2 ps flat; B slice +6.9 ps | met |
-| Index rate at 90% occupancy | at most 32 cycles per fingerprint | 6.35 (workload run, 29,695 entries held) | met in RTL simulation |
+| Hold at FF | slack >= 0 | slice +10.3 ps; B slice +7.0 ps; top +9.7 ps (sign-off), +9.7 ps flat; B top +9.7 ps | met |
+| Index rate at 90% occupancy | at most 32 cycles per fingerprint | 6.62 (workload run, 29,695 entries held, top's whole run) | met in RTL simulation |
 | Kick step | at most 7 cycles | 7 cycles at each of a chain's 32 steps (bench figure `kick_step_cycles`, top's whole run) | met |
-| Cells | the specification's section 2 (from the routed layouts) | slice 29,181 in the flow's count (19,482 synthesized); top 90,157 of its own, fill and taps aside | met |
+| Cells | the specification's section 2 (from the routed layouts) | slice 29,181 in the flow's count (19,482 synthesized); top 92,715 of its own, fill and taps aside | met |
 | Clock gating | registers with a shared enable gated | slice 5,385 of 7,598 register bits behind 922 gates; top ungated, for the reason in the specification | slice met, top open |
 | Slice utilization | frozen outline 20,303 um2 | 20,302.1 um2; 56.1% (cells and taps over the core less the macros) against the plan's 62 +- 2% | open: listed, clock gating shrank the cells |
 | Die outline | 2:1, two rows of four, 12 um channels | 784 x 392 um, slice 160.33 x 126.63 um, channels 11.99 um | frozen |
 | Router violations | none | 0 at both levels and in the B ECO | met |
-| GDS, DRC and LVS | clean | slice: pass; top: pass (258 rules, 0 violations); B slice: pass | met |
-| Clock insertion, SS | 650 ps from `clk`, 420 ps to each slice pin, 230 ps in a slice | 592.2 ps; slice pins 254.0 to 368.7 ps; 222.5 to 224.4 ps in a slice | met |
-| Clock skew, SS | 120 ps over the die, 60 ps in a slice | 187.9 ps; 72.3 ps in a slice with its SRAMs (56.6 ps at TT) | open |
+| GDS, DRC and LVS | clean | slice and B slice: pass; top: pass (258 rules, 0 violations); B top: pass (258 rules, 0 violations) | met |
+| Clock insertion, SS | 650 ps from `clk`, 420 ps to each slice pin, 230 ps in a slice | 589.4 ps; slice pins 323.4 to 364.6 ps; 221.8 to 224.7 ps in a slice | met |
+| Clock skew, SS | 120 ps over the die, 60 ps in a slice | 115.6 ps over the die (101.6 at TT, 93.9 at FF); 72.3 ps in a slice with its SRAMs (56.6 ps at TT) | open: in a slice |
 | Port skew | sign-off's bound | met at both levels | met |
-| SLVT share | at most 32% at each level | slice 13.5%, top 20.0% of cells, taps and fill aside (check-targets) | met |
-| Static drop | 2.0% slice plus 1.0% top, 3% in all | slice 0.81%, top 0.42%, 1.23% in all | met |
+| SLVT share | at most 32% at each level | slice 13.5%, top 18.4% of cells, taps and fill aside (check-targets) | met |
+| Static drop | 2.0% slice plus 1.0% top, 3% in all | slice 0.81%, top 0.39%, 1.20% in all | met |
 | Testbench | all runs pass, under 40 s | 12 of 12 runs pass | met |
-| Coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; slice 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 control | top 96.7% (29 of 30) and 100% of control, one survivor that no legal stimulus shows; slice 96.7% and 95% (bench of the slice's run) | met |
+| Coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; slice A and B 100% and 100% | met |
+| Mutants | 26 of 30, 14 of 20 control | top A 96.7% (29 of 30) and 100% of control, one survivor that no legal stimulus shows; top B 93.3% (28 of 30), a second survivor in B's victim select that the bench misses (listed); slice A and B 96.7% and 100% | met |
 | Equivalence | routed netlists equal to the RTL | A: both levels, synthesized and routed; B: the ECO netlist equal to the patched synthesis (sign-off), the patched synthesis equal to the patched RTL (checker); the checker's direct proof of the ECO netlist ends without an answer | open: direct B proof |
-| B ECO | at most 300 cells added or moved, frozen clock tree, pins and outline | 287 added, 1 moved, 65 removed; frozen check passes | met |
-| Scan shift | every chain shifts on the routed netlists | slice A 2 chains; B 2 chains of 3,806 and 3,820 flops; top 17 chains (198 s) | met |
+| B ECO | at most 300 cells added or moved, frozen clock tree, pins and outline | 281 added, 1 moved, 65 removed; frozen check passes | met |
+| Scan shift | every chain shifts on the routed netlists | slice A 2 chains; B 2 chains; top 17 chains (195 s) | met |
 | Four-state reset | no control output unknown after reset | none unknown (RTL) | met |
 | Models | protocol and pipeline pass for both steppings | 6.1 M and 3.3 M states with B's reference rule; pipeline model argued unchanged (models document) | met (outside CI) |
 
-The pictures of both routed levels are in `doc/images/`. The top's own logic
-gathers in the south band beside the west column, which the plan does not
-foresee, so the north row's links go round through the column; holding the
-logic to the column (a placement region, tried in the third pass) wrecked the
-placement and was dropped (see the run record). The slice picture shows the
+The pictures of both routed levels are in `doc/images/` (`top_route_18` and
+`slice_route_7`). The top's own logic stands in the south band, with the
+crossbar and the resolver where the slices' links meet, and the west column
+holds the clock trunk and the port buffers (specification, section 8.2).
+Holding the units to the column, as the plan had it, lengthened the links in
+six trials and was dropped (run records of the third and sixth passes). The
+slice picture shows the
 SRAM columns, the bank logic in the channels and the control under the north
 pin edge.
 
