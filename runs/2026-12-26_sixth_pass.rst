@@ -788,6 +788,27 @@ latches, which borrow time. The worst edge-triggered register end of
 ``top_route_18`` reads +29.7 ps in the flow and +29.0 ps in flat timing at
 SS.
 
+The top's own cells on ``top_route_18`` (92,715, fill, taps and the slices
+aside) break down as below, by instance name in the routed DEF. Synthesis
+gave 56,425 cells. Most of the rest are buffers on the links: repair put
+19,009 buffers for slew and load and 14,695 for timing, against the 14,300
+repeaters that the specification's section 2 plans. They were not trimmed in
+this pass.
+
+=======================================  ========
+Top's own cells, ``top_route_18``        Cells
+=======================================  ========
+Synthesis cells (logic and registers)    54,511
+Repair buffers for slew and load         19,009
+Repair buffers for timing                14,695
+Hold buffers                             1,881
+Logic rebuilt by repair                  1,483
+Clock tree                               783
+Port buffers                             283
+Tie cells                                35
+Scan lockup latches                      16
+=======================================  ========
+
 10. The project's own checks
 ============================
 
