@@ -439,9 +439,9 @@ kept in one cluster, with free sites beside it for the B stepping.
 
 The slices stand in two rows of four with 12 um channels between them,
 ``u_slice_0`` to ``u_slice_3`` in the north row and ``u_slice_4`` to
-``u_slice_7`` in the south row, each from west to east. The
-north row is placed R0 and the south row MX, so every data port faces the die's
-outer edge and every clock pin faces the central channel. A band along the
+``u_slice_7`` in the south row, each from west to east. The north row is
+placed R0 and the south row MX, so every data port faces the die's outer
+edge and every clock pin faces the central channel. A band along the
 north and south edges carries the links and their repeaters. The west column
 holds the clock trunk and the buffers of the stream, result and APB pins.
 
@@ -450,8 +450,8 @@ wires on the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch). Keeping
 them within half of the tracks needs a band of 1,120 / (0.5 x (1/0.048 +
 1/0.064)) = 61.4 um, so each band is at least 62 um. The same rule for the
 1,120 wires that were to descend the west column on M5 and M7 gave it at
-least 62 um, and the column keeps that width in the frozen outline. With the 160.33 x 126.63 um slice the die is 2 x 126.63 + 12 + 2 x 62 =
-389.3 um high, which rounds to 392 um, and a 2:1 outline is 784 x 392 um. The
+least 62 um, and the column keeps that width in the frozen outline. With the
+160.33 x 126.63 um slice the die is 2 x 126.63 + 12 + 2 x 62 = 389.3 um high, which rounds to 392 um, and a 2:1 outline is 784 x 392 um. The
 slices then take 4 x 160.33 + 3 x 12 = 677.3 um of the width, the west column
 is 106.7 um wide, and each band is 63.3 um.
 
