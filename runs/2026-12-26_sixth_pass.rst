@@ -851,4 +851,6 @@ A single ``make signoff`` from a clean checkout was not run: the four whole
 runs were made one at a time from clones at the commits named above. A CI
 trial on a clean clone of ``2042315`` passed 24 of 24 steps in 67 minutes
 and rebuilt ``slice_route_7``, ``top_route_18`` and ``slice_b_eco_3`` byte
-for byte (their routed DEFs and the top's GDS by md5).
+for byte (their routed DEFs and the top's GDS by md5). A second trial, by
+``.ci/run`` itself on a clean clone of ``337f6ee``, passed 24 of 24 steps in
+50 minutes.
