@@ -19,6 +19,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_J   ?= 8
 STEPPING    ?= a
 
+# SIGNOFF_RECORD=1 adds each whole run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+signoff_record  = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+
 .PHONY: all ci function function-fpi_slice function-fpi_top mutants coverage \
         early early-fpi_slice early-fpi_top check-floorplan vectors \
         routed routed-fpi_slice routed-fpi_top signoff signoff-fpi_slice signoff-fpi_top \
@@ -128,21 +132,33 @@ signoff: signoff-fpi_slice signoff-fpi_top check-route check-floorplan check-tar
 
 signoff-fpi_slice: $(BUILD)/fpi_slice/fpi_slice.gds
 	$(SIGNOFF) run signoff/fpi_slice.toml -D stepping=$(STEPPING) -j $(SIGNOFF_J) \
-	    --out $(SIGNOFF_OUT)/fpi_slice
+	    $(signoff_record) --out $(SIGNOFF_OUT)/fpi_slice
 
 signoff-fpi_top: $(BUILD)/fpi_top/fpi_top.gds signoff-fpi_slice
 	$(SIGNOFF) run signoff/fpi_top.toml -D stepping=$(STEPPING) -j $(SIGNOFF_J) \
-	    --out $(SIGNOFF_OUT)/fpi_top
+	    $(signoff_record) --out $(SIGNOFF_OUT)/fpi_top
+
+# Under make -j, the whole runs still go one at a time, and the measurements
+# that read the top's extraction and report wait for its run. The
+# simulations and proofs run beside them.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+SLICE_SPEF_DIR := $(SIGNOFF_OUT)/fpi_slice/parasitics
+TOP_SPEF_DIR   := $(SIGNOFF_OUT)/fpi_top/parasitics
+measure-inputs check-targets: | signoff-fpi_top
+signoff-fpi_slice_b: | signoff-fpi_top
+endif
 
 # The B stepping: the ECO slice against the frozen A slice, and A's top with
 # the B slice inside
 signoff-b: signoff-fpi_slice_b signoff-fpi_top_b equiv-fpi_slice_b equiv-eco-fpi_slice_b scan-shift-fpi_slice_b
 
 signoff-fpi_slice_b: rtl-b $(BUILD)/fpi_slice_b/fpi_slice.gds abstract-fpi_slice_b
-	$(SIGNOFF) run signoff/fpi_slice_b.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/fpi_slice_b
+	$(SIGNOFF) run signoff/fpi_slice_b.toml -j $(SIGNOFF_J) $(signoff_record) \
+	    --out $(SIGNOFF_OUT)/fpi_slice_b
 
 signoff-fpi_top_b: rtl-b $(BUILD)/fpi_top_b/fpi_top.gds signoff-fpi_slice_b
-	$(SIGNOFF) run signoff/fpi_top_b.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/fpi_top_b
+	$(SIGNOFF) run signoff/fpi_top_b.toml -j $(SIGNOFF_J) $(signoff_record) \
+	    --out $(SIGNOFF_OUT)/fpi_top_b
 
 # The bench on the B stepping, as CI runs it
 function-b: rtl-b
