@@ -146,6 +146,8 @@ SLICE_SPEF_DIR := $(SIGNOFF_OUT)/fpi_slice/parasitics
 TOP_SPEF_DIR   := $(SIGNOFF_OUT)/fpi_top/parasitics
 measure-inputs check-targets: | signoff-fpi_top
 signoff-fpi_slice_b: | signoff-fpi_top
+scan-shift-fpi_slice: | $(BUILD)/fpi_slice/route.odb
+scan-shift-fpi_top equiv: | $(BUILD)/fpi_slice/route.odb $(BUILD)/fpi_top/route.odb
 endif
 
 # The B stepping: the ECO slice against the frozen A slice, and A's top with
