@@ -1491,6 +1491,14 @@ module fpi_tb;
     check_counters("chain return behind another");
     check_held("chain return behind another");
 
+    // The same return in slice 6 bank 1. Each victim select is its own
+    // instance, so a fault in one bank shows only in a case homed there.
+    main_reset();
+    wait_ready();
+    chain_return(3'd6, 2'd1, 1'b0);
+    check_counters("chain return, slice 6");
+    check_held("chain return, slice 6");
+
     // A release one cycle ahead of a probe of another chain's entry: slots
     // 1 and 3 in one bank, slots 0 and 1 in another
     main_reset();
