@@ -140,14 +140,17 @@ signoff-fpi_top: $(BUILD)/fpi_top/fpi_top.gds signoff-fpi_slice
 
 # Under make -j, the whole runs still go one at a time, and the measurements
 # that read the top's extraction and report wait for its run. The
-# simulations and proofs run beside them.
+# simulations and proofs run beside them. The proofs call make again, whose
+# content stamps would race the first make's, so they wait until the levels
+# are built and the slice's run is over.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 SLICE_SPEF_DIR := $(SIGNOFF_OUT)/fpi_slice/parasitics
 TOP_SPEF_DIR   := $(SIGNOFF_OUT)/fpi_top/parasitics
 measure-inputs check-targets: | signoff-fpi_top
 signoff-fpi_slice_b: | signoff-fpi_top
 scan-shift-fpi_slice: | $(BUILD)/fpi_slice/route.odb
-scan-shift-fpi_top equiv: | $(BUILD)/fpi_slice/route.odb $(BUILD)/fpi_top/route.odb
+scan-shift-fpi_top: | $(BUILD)/fpi_slice/route.odb $(BUILD)/fpi_top/route.odb
+equiv: | signoff-fpi_slice
 endif
 
 # The B stepping: the ECO slice against the frozen A slice, and A's top with
