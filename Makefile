@@ -150,7 +150,7 @@ measure-inputs check-targets: | signoff-fpi_top
 signoff-fpi_slice_b: | signoff-fpi_top
 scan-shift-fpi_slice: | $(BUILD)/fpi_slice/route.odb
 scan-shift-fpi_top: | $(BUILD)/fpi_slice/route.odb $(BUILD)/fpi_top/route.odb
-equiv: | signoff-fpi_slice
+equiv-fpi_slice equiv-fpi_top: | signoff-fpi_slice
 endif
 
 # The B stepping: the ECO slice against the frozen A slice, and A's top with
