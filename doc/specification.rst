@@ -425,9 +425,14 @@ came out at 64.8% utilization (standard cells and taps over the core less the
 macros), so the channels are 20 um. The slice is then 160.33 x 126.63 um, and
 the routed slice held 61.4% (run ``slice_route_3`` in ``runs/``), below the
 62% aimed at. With clock gating it holds 56.1% (``slice_route_7``). The
-outline stays frozen, and the bank channels keep their width because the
-global route still reports overflow in them (111 overflowing tracks after
-placement, run ``slice_place_7``).
+outline stays frozen. The global route's overflow after placement (111
+tracks, ``slice_place_7``) lies on M6 over the back-to-back SRAM columns,
+not in the channels, since the macros block M1 to M4 for wires between
+channels A and B. Narrower channels alone raised it after the clock tree,
+and only a routing corridor across the SRAM columns under bank 3 brought the
+slice near 62% with less overflow (run record of the seventh pass, section
+4). That corridor changes the outline and the top's positions, and it is not
+taken in.
 
 The link, strap and test pins stand on the north edge on M3 and M5, above
 the slice control and bank 3's last column, and clear of the M5 straps. The
