@@ -178,6 +178,19 @@ check-floorplan: $(BUILD)/fpi_slice/route.odb $(BUILD)/fpi_top/route.odb
 	python3 scripts/check_floorplan.py fpi_slice $(BUILD)/fpi_slice/route.def $(fpi_slice_LEF)
 	python3 scripts/check_floorplan.py fpi_top $(BUILD)/fpi_top/route.def $(fpi_top_LEF)
 
+# The positions of the top's link stages and its longest link, as section 8.2
+# of the specification derives them (design review DR-27). The routed top
+# misses them and they are listed, so this stays outside CI and make signoff.
+check-units: $(BUILD)/fpi_top/route.odb
+	python3 scripts/check_floorplan.py --units fpi_top $(BUILD)/fpi_top/route.def $(fpi_top_LEF)
+
+# The link stages moved and the bound cut: only a miss passes
+check-units-selftest: $(BUILD)/fpi_top/route.odb
+	@python3 scripts/check_floorplan.py --self-test fpi_top $(BUILD)/fpi_top/route.def $(fpi_top_LEF); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check-units selftest: pass, the moved stages missed"; \
+	else echo "check-units selftest: FAIL, exit $$status"; exit 1; fi
+
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------

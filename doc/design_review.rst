@@ -289,21 +289,45 @@ band. The findings below are open unless the fix column says otherwise.
        they make slice 3's kick hop 1.3 to 1.4 mm (525 to 568 ps against
        575 ps). The specification does not say which.
      - Should fix
-     - Open. On ``top_route_17`` the worst register end at SS is slice 0's
-       kick link to the crossbar (+1.3 ps in the flow): 306 ps inside the
-       slice and 620 ps of repeaters and wire, far more than its Manhattan
-       length needs.
-     - A global route report of the north row's link nets (layers, where
-       they cross, repeater positions) and the extracted path from slice 3's
-       kick pin to the crossbar. Not run.
+     - Section 8.2 names the routes as built. The routed top carries both. The kick links of slices 1 to 3 descend over the north
+       row on M7, run west along the central channel, which holds 372 to 668
+       of their 531 to 856 repeaters a slice, and cross the south row on M7
+       between x = 390 and 580 um, over slices 5 and 6 and the channel
+       between them (274 to 621 um routed). The links of slice 0 run west
+       along the north band, down the west column on M7 and M5 and east
+       along the south band (618 to 973 um, 1.44 times their Manhattan
+       length at the median). No kick link comes near the 1.3 mm of the
+       failing case. The worst kick ends in sign-off are slice 0's at
+       +62.8 ps and slice 3's at +69.2 ps.
+     - The routed DEF read link by link for slices 0 to 3 (length, layers,
+       crossings, repeaters), and the kick paths timed at SS with the slices'
+       netlists and sign-off's extraction of both levels. Slice 3's worst
+       path (``kick_data[68]`` to ``u_crossbar.kick_msg[344]``) takes
+       297.9 ps inside the slice from its clock pin, 508.8 ps in 15
+       repeaters and 516 um of wire, and 54.5 ps in the crossbar's input
+       multiplexer, and meets setup by 69.2 ps.
    * - DR-27
      - With no regions, nothing holds the units where section 8.2 puts them:
        a rebuild or a tool change can place them elsewhere, and the
        floorplan check cannot test a position that nothing sets.
      - Should fix
-     - Open.
-     - A floorplan check of the bounding boxes of the crossbar and the
-       resolver's response registers and of the longest link. Not written.
+     - Open. A floorplan check now holds the registers of the crossbar and
+       the resolver's response registers to the middle of the south band
+       (x = 358 to 623 um, y = 0 to 63.3 um). That is the range from which a
+       register at the band's upper edge reaches every link pin within the
+       650 um of section 8.2, widened by one repeater gap of 40 um. The
+       longest routed link is held to 748 um, the 650 um and 15% for
+       routing. All three miss on the routed top. The
+       crossbar register ``kick_msg[305]`` (slice 3's ``kick_data[29]``)
+       stands in the north band at slice 3's port, 327 of the 728 response
+       registers stand up to 86 um west of the region, and the links of
+       slice 0 route up to 1,021 um. The link stages need placement regions
+       or guides, or section 8.2 must give the positions as built.
+     - ``make check-units``, which misses on ``top_route_18`` on all three
+       and is listed (``top_link_stage_positions``), so it stays outside CI
+       and ``make signoff``. Its self-test (``make check-units-selftest``)
+       moves the link stages 300 um west and cuts the bound to a quarter,
+       and passes only on a miss.
    * - DR-28
      - Sections 2 and 5.2 still gave the links of the west column (0.8 mm,
        640 um east and 165 um north of the crossbar), and section 8.2 still
@@ -314,15 +338,23 @@ band. The findings below are open unless the fix column says otherwise.
        derivation, since the outline is frozen.
      - Document change in this pass.
    * - DR-29
-     - The result queue's place is defined two ways. With the queue in the
-       middle of the band and a result pin at the north-west corner the
-       path is about 805 um (322 ps), leaving about 50 ps on the result
-       outputs and about 40 ps on ``m_axis_tready``.
+     - The result pins stand on the west edge between y = 11 and 47 um and
+       the result queue in the south band at x = 198 to 359 um, so the path
+       from the queue's read register to the farthest result pin is about
+       300 um, not 805 um.
      - Should fix
-     - Open.
-     - The SS reports of the ``m_axis_*`` and ``s_axis_*`` port paths on the
-       routed top. The routed top meets them in sign-off (slack check), but
-       their margins were not read for this finding.
+     - None needed. In sign-off the result outputs keep +49.5 ps
+       (``m_axis_tdata[62]``), ``m_axis_tvalid`` +115.2 ps and
+       ``m_axis_tready`` +76.5 ps. The stream keeps +30.1 ps at
+       ``s_axis_tvalid`` and +135.8 ps at ``s_axis_tready``. The result
+       margin is close to the 50 ps feared, but the queue's read select sets
+       it (433 ps from the register's clock pin to the port, through a buffer
+       tree to 96 multiplexers), not the distance.
+     - Sign-off's slack check of ``top_route_18``, and the port paths timed
+       again at SS on the routed top with the slices' timing views and
+       sign-off's extraction. That reading gives the outputs about 23 ps less
+       than sign-off (``m_axis_tdata`` +25.4 ps) and the inputs the same
+       within 0.3 ps.
    * - DR-30
      - The clock branches to the top's own registers in the south band must
        cross the south row, pass a gap between slices or come back down the
@@ -339,9 +371,16 @@ band. The findings below are open unless the fix column says otherwise.
        crossbar (about 48% of the M4 and M6 tracks for links alone), while
        the north band carries no logic.
      - Should fix
-     - Open.
-     - Global route overflow split by region after placement and after the
-       tree. Not run.
+     - None needed. All the global route overflow lies in the south band,
+       548 of the 773 tracks after placement between x = 200 and 350 um,
+       where the resolver's response registers and the result queue stand.
+       The north band, the central channel and the west column carry none,
+       apart from one track in the central channel after the clock tree. The
+       router clears it, with no overflow after routing and no violations.
+     - The flow's congestion reports of ``top_route_18`` after placement,
+       clock tree and routing, with each congested edge placed in a region
+       by its centre. The reports give no layer, so the M4 and
+       M6 shares of the failing case were not measured.
    * - DR-32
      - The reason given for keeping the crossbar's input and output
        registers with its arbitration was off: with the output registers at

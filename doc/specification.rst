@@ -507,6 +507,19 @@ With the chunker and the APB registers held in the column, the top routed to
 clock tree rose from 189 to 872 tracks. The top's logic therefore keeps no
 regions.
 
+The links reach the south band by two routes on ``top_route_18``. The kick
+links of slices 1 to 3 descend over the north row on M7, run west along the
+central channel, where most of their repeaters stand, and cross the south
+row on M7 between x = 390 and 580 um (274 to 621 um routed). Slice 0's links
+run west along the north band, down the west column on M7 and M5, and east
+along the south band (618 to 973 um, 1.44 times their Manhattan length at
+the median). No kick link reaches 1 mm, and the worst kick ends keep
++62.8 ps (slice 0) and +69.2 ps (slice 3) at SS in sign-off. Nothing holds
+the link stages to the middle of the band: on that layout one crossbar
+register stands in the north band at slice 3's port, 327 of the 728 response
+registers stand up to 86 um west of it, and slice 0's request links route up
+to 1,021 um (``make check-units``, design review DR-27).
+
 The top's clock trunk runs from the south-west pin up the west column to the
 central channel. The tree starts at the trunk's head, and its branches run east
 along the central channel to each slice's clock pin and out to the top's own

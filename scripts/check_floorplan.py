@@ -6,7 +6,10 @@
 
 """Hold a placed DEF and the flow's settings to the floorplan targets.
 
-Usage: check_floorplan.py LEVEL DEF LEF...
+Usage: check_floorplan.py [--units] [--self-test] LEVEL DEF LEF...
+
+--units adds the top's link stages (crossbar and resolver response
+registers) and its longest routed link; --self-test moves them and must miss.
 """
 
 import re
@@ -40,12 +43,29 @@ TARGETS = {
         "south": ["apb_*"],
         "south_west_corner": ["clk"],
         "scan_chains": 17,
+        # Synthesis flattens the top, so only the registers keep their unit's
+        # name, and the boxes are those of the registers
+        "link_units": {
+            "crossbar": "u_crossbar.",
+            "resolver responses": "u_resolver.response",
+        },
+        "link_pins": ["req_*", "kick_*", "rsp_*"],
+        "link_pin_x_um": (198.0, 783.0),
+        "longest_link_um": 650.0,
+        # One repeater gap of the straight links on top_route_18 (median 28
+        # to 38 um), so a register this far out adds about one stage
+        "link_place_tolerance_um": 40.0,
+        # Straight links of the north row on top_route_18 route within 12% of
+        # their Manhattan length on 90% of their bits, so 15% is allowed
+        "link_route_tolerance": 0.15,
     },
 }
 
 # Buffers and inverters of the kit, clock inverters (CKINVDC) and hold
 # buffers (HB) among them: the repeaters that a channel may hold
 REPEATER = re.compile(r"(BUF|INV|HB|CKINVDC)")
+
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOLERANCE = 0.3
@@ -66,21 +86,28 @@ def report(name, value, passed, target=""):
 def read_lef(paths):
     sizes = {}
     classes = {}
+    directions = {}
     for path in paths:
         macro = None
+        pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
+                pin = None
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION":
+                directions[(macro, pin)] = words[1]
             elif macro and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "CLASS" and macro not in classes:
                 classes[macro] = " ".join(words[1:]).rstrip(" ;")
             elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return sizes, classes
+    return sizes, classes, directions
 
 
 def section_of(pattern, text, name):
@@ -143,10 +170,16 @@ def read_def(path):
 
     section = section_of(r"^NETS \d+ ;(.*?)^END NETS", text, "nets")
     nets = {}
+    routes = {}
     for block in re.split(r"\n\s*- ", section.group(1))[1:]:
         name = block.split()[0]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", block)
+        head, _, route = block.partition("+ ROUTED")
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", head.split("+", 1)[0])
+        if route:
+            routes[name] = route
     design["nets"] = nets
+    design["routes"] = routes
+    design["units"] = units
 
     design["soft_blockages"] = [tuple(um(v) for v in box) for box in re.findall(
         r"- PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
@@ -189,6 +222,25 @@ def box(component, sizes):
 def matches(name, patterns):
     return any(re.fullmatch(p.replace("*", ".*"), re.sub(r"\[\d+\]$", "", name))
                for p in patterns)
+
+
+def wire_length(design, net):
+    """Routed length of a net in um, vias and patches left out."""
+    if net not in design["routes"]:
+        raise ValueError(f"net {net} is not routed")
+    total = 0
+    for part in design["routes"][net].split(" NEW "):
+        previous = None
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", part):
+            if previous is None:
+                if "*" in (x, y):
+                    raise ValueError(f"net {net} has a route starting at ( {x} {y} )")
+                previous = (int(x), int(y))
+                continue
+            point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+            total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
+    return total / design["units"]
 
 
 # ------------------------------------------------------------
@@ -334,6 +386,128 @@ def check_top_macros(target, design, sizes, classes):
     report("logic inside channel keep-outs", intruders, intruders == 0, "0")
 
 
+def link_stage_region(target, design, sizes):
+    """The band under the south row, narrowed to the x range from which a
+    register at the band's upper edge reaches every link pin within the
+    longest link."""
+    slices = [box(c, sizes) for c in design["components"] if c["master"] == target["macro"]]
+    middle = (design["die"][1] + design["die"][3]) / 2
+    band_top = min(b[1] for b in slices if b[1] < middle)
+    north_pins = max(b[3] for b in slices)
+    reach = target["longest_link_um"] - (north_pins - band_top)
+    west, east = target["link_pin_x_um"]
+    return east - reach, design["die"][1], west + reach, band_top
+
+
+def check_link_stages(target, design, sizes, self_test):
+    x0, y0, x1, y1 = link_stage_region(target, design, sizes)
+    tolerance = target["link_place_tolerance_um"]
+    print(f"{'link stage region':<34} x {x0 - tolerance:.1f} to {x1 + tolerance:.1f} um, "
+          f"y {y0:.1f} to {y1:.1f} um ({x0:.1f} to {x1:.1f} um +- {tolerance:.0f} um)")
+    for unit, prefix in target["link_units"].items():
+        cells = [c for c in design["components"] if c["name"].startswith(prefix)]
+        if not cells:
+            raise ValueError(f"no cells of the {unit} ({prefix}*)")
+        boxes = {c["name"]: box(c, sizes) for c in cells}
+
+        # Self-test: the unit moves into the west column
+        if self_test:
+            boxes = {n: (b[0] - 300.0, b[1], b[2] - 300.0, b[3]) for n, b in boxes.items()}
+        beyond = {n: max(x0 - tolerance - b[0], b[2] - x1 - tolerance, y0 - b[1], b[3] - y1)
+                  for n, b in boxes.items()}
+        outside = {n: boxes[n] for n, excess in beyond.items() if excess > 0.0}
+        bx0 = min(b[0] for b in boxes.values())
+        by0 = min(b[1] for b in boxes.values())
+        bx1 = max(b[2] for b in boxes.values())
+        by1 = max(b[3] for b in boxes.values())
+        report(f"{unit} box", f"x {bx0:.1f} to {bx1:.1f} y {by0:.1f} to {by1:.1f}", not outside,
+               "inside the region")
+        print(f"  {len(outside)} of {len(cells)} cells outside")
+        for name in sorted(outside, key=beyond.get, reverse=True)[:5]:
+            print(f"  outside: {name.replace(chr(92), '')} at {outside[name][0]:.2f} "
+                  f"{outside[name][1]:.2f}, {beyond[name]:.1f} um out")
+
+
+def check_longest_link(target, design, directions, self_test):
+    masters = {c["name"]: c["master"] for c in design["components"]}
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for pin in pins:
+            net_of[pin] = net
+
+    def is_repeater(instance):
+        return instance != "PIN" and REPEATER.match(masters[instance]) is not None
+
+    def driven(net, depth=0):
+        """Nets from a slice output through repeaters to each logic load."""
+        if depth > 100:
+            raise ValueError(f"repeater chain through {net} does not end")
+        paths = []
+        for instance, pin in design["nets"][net]:
+            if instance == "PIN" or masters.get(instance) == target["macro"] or pin in OUTPUT_PINS:
+                continue
+            if is_repeater(instance) and pin == "A":
+                paths += [[net] + rest for rest in driven(net_of[(instance, "Y")], depth + 1)]
+            else:
+                paths.append([net])
+        return paths
+
+    def driving(net, depth=0):
+        """Nets from the logic that drives a slice input, through repeaters."""
+        if depth > 100:
+            raise ValueError(f"repeater chain through {net} does not end")
+        drivers = [(i, p) for i, p in design["nets"][net]
+                   if i != "PIN" and masters.get(i) != target["macro"] and p in OUTPUT_PINS]
+        if len(drivers) != 1:
+            raise ValueError(f"net {net} has {len(drivers)} drivers")
+        instance = drivers[0][0]
+        if is_repeater(instance):
+            return [net] + driving(net_of[(instance, "A")], depth + 1)
+        return [net]
+
+    # A link runs from the slice pin through repeaters to the first logic cell.
+    # A net that fans out is counted whole, so a branched link reads long.
+    lengths = {}
+    unloaded = 0
+    for component in design["components"]:
+        if component["master"] != target["macro"]:
+            continue
+        for (macro, pin), direction in directions.items():
+            if macro != target["macro"] or not matches(pin, target["link_pins"]):
+                continue
+            net = net_of.get((component["name"], pin))
+            if net is None:
+                raise ValueError(f"{component['name']}/{pin} is on no net")
+            if direction == "OUTPUT":
+                paths = driven(net)
+                if not paths:
+                    unloaded += 1
+                    continue
+            else:
+                paths = [driving(net)]
+            lengths[f"{component['name']}/{pin}"] = max(
+                sum(wire_length(design, n) for n in path) for path in paths)
+    if not lengths:
+        raise ValueError("no slice link pins")
+
+    bound = target["longest_link_um"] * (1.0 + target["link_route_tolerance"])
+    if self_test:
+        bound /= 4.0
+    longest = max(lengths, key=lengths.get)
+    print(f"{'link pins measured':<34} {len(lengths)}, {unloaded} with no load")
+    report("longest link, routed", f"{lengths[longest]:.1f} um", lengths[longest] <= bound,
+           f"<= {bound:.1f} um")
+    print(f"  longest: {longest}")
+    over = sorted((n for n in lengths if lengths[n] > bound), key=lengths.get, reverse=True)
+    by_slice = {}
+    for name in over:
+        by_slice[name.split("/")[0]] = by_slice.get(name.split("/")[0], 0) + 1
+    print(f"  {len(over)} links over the bound: "
+          + (", ".join(f"{n} {c}" for n, c in sorted(by_slice.items())) or "none"))
+    for name in over[:5]:
+        print(f"  over: {name} {lengths[name]:.1f} um")
+
+
 def check_pins(target, design):
     die = design["die"]
     sides = {
@@ -394,13 +568,23 @@ def check_scan(target, design):
 
 
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    self_test = "--self-test" in arguments
+    if self_test:
+        arguments.remove("--self-test")
+    units = self_test or "--units" in arguments
+    if "--units" in arguments:
+        arguments.remove("--units")
+    if len(arguments) < 3 or arguments[0] not in TARGETS:
         print(__doc__)
         return 2
-    level, def_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+    level, def_path, lef_paths = arguments[0], arguments[1], arguments[2:]
     target = TARGETS[level]
+    if self_test and "link_units" not in target:
+        print(f"no self-test for {level}")
+        return 2
     try:
-        sizes, classes = read_lef(lef_paths)
+        sizes, classes, directions = read_lef(lef_paths)
         design = read_def(def_path)
         settings = read_settings(level)
         missing = {c["master"] for c in design["components"]} - sizes.keys()
@@ -411,12 +595,21 @@ def main():
         return 2
 
     print(f"{level}: {def_path}")
+    if self_test:
+        print(f"{'self-test':<34} link stages moved 300 um west, link bound cut to a quarter")
     check_layers(level, target, settings, design)
     if level == "fpi_slice":
         check_utilization(target, design, sizes, classes)
         check_slice_macros(target, design, sizes, settings)
     else:
         check_top_macros(target, design, sizes, classes)
+    if level != "fpi_slice" and units:
+        try:
+            check_link_stages(target, design, sizes, self_test)
+            check_longest_link(target, design, directions, self_test)
+        except (ValueError, KeyError) as error:
+            print(f"cannot read the link stages: {error}")
+            return 2
     check_pins(target, design)
     check_scan(target, design)
 
