@@ -58,9 +58,9 @@ with the old views, slice pins at SS by the stage's estimate:
 Trunk end or tree option                    Slice pins      Path depth
 ==========================================  ==============  ============
 middle of the channel (x = 392 um)          688 to 690 ps   16 to 20
-``-max_skew 60``                            688 to 690 ps   16 to 20
+skew limit of 60 ps                         688 to 690 ps   16 to 20
 ``-distance_between_buffers 120``           688 to 690 ps   16 to 20
-``-no_tree_balance``                        688 to 690 ps   16 to 20
+no tree balancing                           688 to 690 ps   16 to 20
 sinks' centroid (x = 319 um)                640 to 644 ps   15 to 19
 x = 206 um                                  514 ps (0)      12 to 17
 x = 106 um                                  449 ps (0)      12 to 17

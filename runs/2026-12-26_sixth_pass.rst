@@ -235,8 +235,8 @@ them by up to 10 ps either way.
 4.2 Trial that met it
 ---------------------
 
-A trial built the tree with ``-max_skew 50`` (a ``clock_max_skew`` setting
-among the slice's clock settings). The limit includes the tool's reserve for
+A trial built the tree with a skew limit of 50 ps (a ``clock_max_skew``
+setting among the slice's clock settings). The limit includes the tool's reserve for
 routing, so it is set below 60 ps. With this limit the tree builder balanced
 the SRAM branches itself: latencies of 171.9 to 209.1 ps at the tree stage,
 a skew of 37.2 ps, with 18.5 ps more foreseen for routing.
@@ -309,7 +309,7 @@ inside the 120 ps limit.
 Each trial ran the tree and routing stages on the same placement. The
 flow's routed report was read for every trial, and sign-off was run where
 the table says so. The skew is the slice's own measurement at SS, taken on
-the routed slice except where marked. The limit is ``-max_skew``, and the
+the routed slice except where marked. The limit is the tree builder's skew limit, and the
 scan margin is the 40% slew margin of the shift-mode repair. Setup is
 sign-off's figure except where the outcome says flow.
 
@@ -322,7 +322,7 @@ limit 50 ps                 33.7 ps    +1.7 ps    electrical fails
 limit 55 ps, scan margin    50.6 ps    -5.9 ps    link outputs fail, flow
 one ``BUFx4`` an SRAM       35.0 ps    -9.0 ps    link outputs fail, flow
 two ``BUFx4`` an SRAM       23.4 ps    -143.4 ps  tree stage only, flow
-``-useful_skew``            none       none       tree unchanged
+useful skew allowed         none       none       tree unchanged
 ==========================  =========  =========  ===========================
 
 At 40, 45 and 55 ps the root buffer was placed so far from the clock pin
@@ -333,7 +333,7 @@ buffers at the SRAMs (``insert_buffer -load_pins`` after the tree, then
 40 ps later, but the link outputs then missed by 9 ps after routing,
 because the output budgets' reference register came out 7 ps earlier.
 With two stages the SRAMs moved 62 ps later, and at the tree stage the SRAM
-address paths missed by up to 143 ps. ``-useful_skew`` (20 and 25 ps) built
+address paths missed by up to 143 ps. Allowing the builder 20 and 25 ps of useful skew built
 the same trees as without it, since its trial repair found nothing to gain
 by skew.
 
