@@ -93,3 +93,18 @@ top_west_5_routed,fpi_top,sign-off routed checks,-1.2,,6.9,,0,110893,12448,2026-
 top_place_m45,fpi_top,placement,-38.0,,,3561,,109723,,2026-12-26_sixth_pass.rst
 top_place_m45_kept,fpi_top,placement,-70.9,-146.5,,3503,,108851,,2026-12-26_sixth_pass.rst
 top_route_m45_kept,fpi_top,routed (flow),-0.0,,7.3,,0,105927,12104,2026-12-26_sixth_pass.rst
+slice_route_skew50_kept,fpi_slice,routed (flow),-3.3,-3.5,10.3,,0,30715,5219.8,2026-12-26_seventh_pass.rst
+top_place_skew50_both,fpi_top,placement,-49.5,-168.7,,,,106947,,2026-12-26_seventh_pass.rst
+top_route_skew50_both,fpi_top,routed (flow),-0.0,0.0,7.6,,0,102573,12169.0,2026-12-26_seventh_pass.rst
+slice_b_eco_skew50,fpi_slice_b,routed (flow),-6.8,-11.5,6.4,,0,30931,5250.3,2026-12-26_seventh_pass.rst
+slice_place_narrow_17p68,fpi_slice,placement,1.9,,,92,,25530,,2026-12-26_seventh_pass.rst
+slice_place_channel_c_13p04,fpi_slice,placement,14.0,,,157,,25353,,2026-12-26_seventh_pass.rst
+slice_place_corridor_16p90,fpi_slice,placement,3.7,,,86,,25373,,2026-12-26_seventh_pass.rst
+top_place_no_noise_repair,fpi_top,placement,-40.3,-80,,274,,85195,10402.1,2026-12-26_seventh_pass.rst
+top_place_no_placed_repair,fpi_top,placement,-296.0,-6702,,1145,,89976,11150.9,2026-12-26_seventh_pass.rst
+top_place_no_noise_no_kept,fpi_top,placement,-88.4,-900,,416,,81154,10438.5,2026-12-26_seventh_pass.rst
+top_route_no_noise_repair,fpi_top,routed (flow),-0.0,,7.8,,0,74688,10899.3,2026-12-26_seventh_pass.rst
+top_route_tree_skew0_trim2,fpi_top,routed (flow),-0.0,,7.2,,0,102527,,2026-12-26_seventh_pass.rst
+slice_route_8,fpi_slice,routed (flow),-2.3,-2.3,10.0,,0,30702,5215.8,2026-12-26_seventh_pass.rst
+top_route_19,fpi_top,routed (flow),-0.0,0.0,6.9,,0,86512,10777.2,2026-12-26_seventh_pass.rst
+slice_b_eco_4,fpi_slice_b,routed (flow),-6.9,-13.8,6.4,,0,30920,5246.4,2026-12-26_seventh_pass.rst

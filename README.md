@@ -19,34 +19,31 @@ bank picks the entry to evict (specification, section 10).
 
 ## Status
 
-This is the sixth pass. It repairs the top's `test_mode` tree, closes the
-B stepping's victim path, gives the east slices a clock leg of their own so
-that the die skew meets 120 ps, derives the top's placement from the west
-column trials into the specification, and runs the whole sign-off at both
-levels of both steppings. Every miss is listed with its figure in
-`signoff/pending`, and each run that decided something has a row in
-`runs/runs.csv` and a record in `runs/` (`runs/2026-12-26_sixth_pass.rst`
-for this pass). The figures below come from the layouts built at commit
-`e8c06bb` (slice `slice_route_7`, top `top_route_18`) and `c3be14d` (B slice
-`slice_b_eco_3`), signed off from commits `66e9bfc` (slice A), `cddc320`
-(slice B), `febe740` (top A) and `955429d` (top B); later commits change only
-the measurement scripts, the B top's sign-off configuration (no frozen
-table), documents and records.
+This is the seventh pass. One `make -k -j2 signoff SIGNOFF_RECORD=1` from a
+clean clone at commit `3a0619c` signed off both steppings at both levels and
+ran every project measurement; its whole runs went one at a time. The
+layouts are those of the sixth pass, rebuilt byte for byte from the
+committed files (slice `slice_route_7`, top `top_route_18`, B slice
+`slice_b_eco_3`; routed DEF md5 `864f74...`, `621bb3...`, `ae06ed...`), and
+the figures below come from that run. Later commits change the order of
+make's proofs under `-j`, add a floorplan check of the top's link stages
+that stays outside CI (`make check-units`, listed), and change documents,
+records and pending text. Each run that decided something has a row in
+`runs/runs.csv` and a record in `runs/` (`runs/2026-12-26_seventh_pass.rst`
+for this pass). Every miss is listed with its figure in `signoff/pending`.
 
-**Release 1.0** is this commit. Both steppings pass the whole sign-off at
-both levels on the layouts named above, and a CI trial on a clean clone
-rebuilt those layouts byte for byte (routed DEFs and the top's GDS). The four
-whole runs were made one at a time from clones at the commits named, not by
-one `make signoff`. Build A with `make gds abstract`, B with
-`make stepping-b`, and the hand-off views of both with `make handoff`
-(`doc/integration.rst`). The misses below are not sign-off failures; they stand
-against the requirements, the plan or the project's own targets.
+**Release 1.0** stands on these layouts. Build A with `make gds abstract`, B
+with `make stepping-b`, and the hand-off views of both with `make handoff`
+(`doc/integration.rst`). The misses below are not sign-off failures; they
+stand against the requirements, the plan or the project's own targets.
 
 - **Slice, A**: whole run **SIGNOFF PASS** (28 checks). Setup +2.9 ps at SS, hold +10.3 ps, power 36.8 mW in the workload window.
 - **Slice, B**: whole run **SIGNOFF PASS** (29 checks, frozen against A's routed slice). ECO of 281 added cells and 1 moved; setup +2.6 ps, hold +7.0 ps, power 37.0 mW.
 - **Top, A**: whole run **SIGNOFF PASS** (29 checks, DRC with 258 rules clean, LVS, levels, mutants 29 of 30 and 20 of 20, coverage 100% and 99.8%). Hold +9.7 ps at FF, power 323.1 mW, static drop 0.39%. Flat timing with the eight slice netlists meets every corner and mode.
-- **Top, B**: whole run **SIGNOFF PASS** (29 checks) on A's top layout with the B slice's views, GDS and bench. Hold +9.7 ps, power 324.3 mW; mutants 28 of 30 and 20 of 20 (a second survivor, in B's victim select, is listed).
-- **Open**: the skew inside a slice with its SRAMs (72.3 ps at SS against 60 ps; a trial met it, not yet taken in), the slice's utilization after clock gating (56.1% against 62%), the top's logic outside the plan's west column (the specification now derives the placement as built), the top's placement estimate, the flow's pessimistic reading of port budgets, the checker's proof of the ECO netlist straight against the patched RTL, one top mutant that no legal stimulus shows and one B mutant that the bench misses (`signoff/pending`). Four findings of the review of the top's placement are open (design review, section 2).
+- **Top, B**: whole run **SIGNOFF PASS** (29 checks) on A's top layout with the B slice's views, GDS and bench. Hold +9.7 ps, power 324.3 mW; mutants 29 of 30 and 20 of 20, the sixth pass's survivor in B's victim select now caught.
+- **make signoff**: every step passed but three listed misses: `check-targets` (slice utilization), `check-clock-tree` (the skew inside a slice at SS) and the checker's direct proof of the B slice's ECO netlist, which ends without an answer.
+- **Open**: the skew inside a slice with its SRAMs (72.3 ps at SS against 60 ps), the slice's utilization after clock gating (56.1% against 62%), the positions of the top's link stages (`make check-units`), the top's logic outside the plan's west column, the top's placement estimate, the flow's pessimistic reading of port budgets, the checker's direct proof of the ECO netlist, one top mutant that no legal stimulus shows and one mutant in each slice that the bench misses (`signoff/pending`). One finding of the review of the top's placement is open (DR-27).
+- **Next build**: the slice's tree under a 50 ps skew limit, the top's tree under a 0 ps limit with a second slice pin trim, and the top without the layout tool's buffering for crosstalk noise were built together and passed the quick sign-off of each level and every clock and flat timing target: skew in a slice 27.6 ps and die skew 89.1 ps at SS, 73,747 top cells where there are 92,715 (run record, sections 2, 5 and 8). They are not in the released layouts, and their whole sign-off has not been run.
 
 The top's setup of 0.0 ps in sign-off comes from the scan lockup latches,
 which borrow time; its worst flip-flop end reads +29.0 ps at SS in flat
@@ -55,7 +52,8 @@ timing.
 CI runs the layout and timing checks of sign-off on the routed slice, the B
 stepping's ECO, bench, equivalence and scan shift, and `check-route` and
 `check-floorplan` on the routed top; the top's whole runs take about 75
-minutes each and run under `make signoff`. See `tools/README.rst` for the
+minutes each and run under `make signoff` (3.5 hours for all four under
+`make -k -j2 signoff`). See `tools/README.rst` for the
 tool that runs each step.
 
 | Target | Specification | Measured | State |
@@ -78,7 +76,7 @@ tool that runs each step.
 | Static drop | 2.0% slice plus 1.0% top, 3% in all | slice 0.81%, top 0.39%, 1.20% in all | met |
 | Testbench | all runs pass, under 40 s | 12 of 12 runs pass | met |
 | Coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; slice A and B 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 control | top A 96.7% (29 of 30) and 100% of control, one survivor that no legal stimulus shows; top B 93.3% (28 of 30), a second survivor in B's victim select that the bench misses (listed); slice A and B 96.7% and 100% | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 control in each whole run (96.7%). Top A and B: one survivor that no legal stimulus shows. Slice A and B: one survivor each that the bench misses, listed | met, survivors listed |
 | Equivalence | routed netlists equal to the RTL | A: both levels, synthesized and routed; B: the ECO netlist equal to the patched synthesis (sign-off), the patched synthesis equal to the patched RTL (checker); the checker's direct proof of the ECO netlist ends without an answer | open: direct B proof |
 | B ECO | at most 300 cells added or moved, frozen clock tree, pins and outline | 281 added, 1 moved, 65 removed; frozen check passes | met |
 | Scan shift | every chain shifts on the routed netlists | slice A 2 chains; B 2 chains; top 17 chains (195 s) | met |
@@ -127,7 +125,8 @@ missing. `build/` holds every result and is never committed.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants; synthesis to GDS at both levels; the early sign-off on each placed level; the layout and timing checks on the routed slice and the layout checks on the routed top; the routing stage's own slack and violations against `signoff/pending`; the floorplan check; equivalence, the slice's scan shift and the four-state run, each with its self-test; the B stepping's bench, ECO, equivalence and scan shift |
-| `make signoff` | Every level of both steppings from the committed files to GDS, the whole sign-off at each level, and the project's own measurements |
+| `make signoff` | Every level of both steppings from the committed files to GDS, the whole sign-off at each level, and the project's own measurements; run as `make -k -j2 signoff SIGNOFF_RECORD=1`, its whole runs go one at a time and each records its figures in `runs/signoff.csv` |
+| `make check-units` | The positions of the top's link stages and its longest link (design review DR-27), outside CI while it misses; `make check-units-selftest` shows it failing on moved stages |
 | `make all` | Every layout result and picture that can be built from the committed files |
 | `make route`, `make gds` | Synthesis to detailed routing, and the GDS, at both levels (`route-fpi_slice`, `gds-fpi_top` and so on) |
 | `make function`, `make coverage`, `make mutants` | `signoff run --only` for the bench, coverage and mutant checks |
