@@ -1499,6 +1499,21 @@ module fpi_tb;
     check_counters("chain return, slice 6");
     check_held("chain return, slice 6");
 
+    // Returns in bank 0 on away paths, alone and behind another chain.
+    // On a path that comes back through the home slice, the chain's own
+    // release is the last message there before it returns, which hides a
+    // record that its evicting chain never took.
+    main_reset();
+    wait_ready();
+    chain_return(3'd4, 2'd0, 1'b0, 1'b1);
+    check_counters("chain return away, slice 4");
+    check_held("chain return away, slice 4");
+    main_reset();
+    wait_ready();
+    chain_return(3'd1, 2'd0, 1'b1, 1'b1);
+    check_counters("chain return away behind another, slice 1");
+    check_held("chain return away behind another, slice 1");
+
     // A release one cycle ahead of a probe of another chain's entry: slots
     // 1 and 3 in one bank, slots 0 and 1 in another
     main_reset();
@@ -1590,15 +1605,17 @@ module fpi_tb;
   // Bucket k of a path that starts and ends in the home bucket, row 0 of
   // the home bank. Bucket k lies in slice home + k, so neighbours are in
   // different slices, and in another bank where the slice comes round to
-  // the home slice, so the path meets the home bank only at its ends.
+  // the home slice, so the path meets the home bank only at its ends. An
+  // away path keeps out of the home slice between its ends: bucket k lies
+  // in slice home + 1 + (k - 1) mod 7.
   function automatic logic [12:0] path_bucket(input int k, input logic [2:0] slice,
-                                              input logic [1:0] bank);
+                                              input logic [1:0] bank, input bit away = 1'b0);
     logic [2:0] path_slice;
     logic [1:0] path_bank;
     if (k % MAX_KICKS == 0) begin
       return {8'd0, bank, slice};
     end
-    path_slice = slice + 3'(k);
+    path_slice = away ? slice + 3'd1 + 3'((k - 1) % 7) : slice + 3'(k);
     path_bank  = path_slice == slice ? bank ^ 2'd1 : bank;
     return {8'(k), path_bank, path_slice};
   endfunction
@@ -1618,9 +1635,11 @@ module fpi_tb;
   // The home bank must not have evicted since rst_n, because only then is
   // F's chain recorded whatever its number. With behind_other set, a
   // chain of 32 kicks in other banks starts first, so that F's chain is
-  // not the only one in flight.
+  // not the only one in flight. With away set, the chain follows the away
+  // path, so that the last message to reach the home slice before the
+  // chain's return is from another chain.
   task automatic chain_return(input logic [2:0] slice, input logic [1:0] bank,
-                              input bit behind_other);
+                              input bit behind_other, input bit away = 1'b0);
     logic [12:0] path_b1  [MAX_KICKS][$];
     logic [33:0] path_tag [MAX_KICKS][$];
     logic [12:0] zv_b1    [4][$];
@@ -1646,14 +1665,14 @@ module fpi_tb;
     bit          f_left;
 
     // Path entries, four a bucket
-    home = path_bucket(0, slice, bank);
+    home = path_bucket(0, slice, bank, away);
     for (int k = 0; k < MAX_KICKS; k++) begin
       for (int i = 0; i < 4; i++) begin
-        path_b1[k].push_back(path_bucket(k, slice, bank));
-        path_tag[k].push_back(tag_with_fold(path_bucket(k, slice, bank)
-                                            ^ path_bucket(k + 1, slice, bank)));
-        if (tag_hash(path_tag[k][i]) != (path_bucket(k, slice, bank)
-                                         ^ path_bucket(k + 1, slice, bank))) begin
+        path_b1[k].push_back(path_bucket(k, slice, bank, away));
+        path_tag[k].push_back(tag_with_fold(path_bucket(k, slice, bank, away)
+                                            ^ path_bucket(k + 1, slice, bank, away)));
+        if (tag_hash(path_tag[k][i]) != (path_bucket(k, slice, bank, away)
+                                         ^ path_bucket(k + 1, slice, bank, away))) begin
           fail($sformatf("path bucket %0d: tag hash differs from the pair", k));
         end
       end
@@ -1714,7 +1733,7 @@ module fpi_tb;
       send_record(d_b1[8], d_tag[8], new_record_id());
       records_expected++;
     end
-    f_tag = tag_with_fold(home ^ path_bucket(1, slice, bank));
+    f_tag = tag_with_fold(home ^ path_bucket(1, slice, bank, away));
     f_id  = new_record_id();
     f_key = fp_key(home, f_tag);
     send_record(home, f_tag, f_id, 1'b1, 1'b1, WANT_NEW);
@@ -2456,6 +2475,74 @@ module fpi_tb;
     end
     check_counters("ordering end");
     check_held("ordering end");
+
+    // Two write-backs pending when a read of the newer one's row is
+    // dispatched, in bank 3 of two slices
+    main_reset();
+    wait_ready();
+    two_pending_writes(3'd5, 2'd3);
+    two_pending_writes(3'd2, 2'd3);
+    check_counters("two pending writes");
+    check_held("two pending writes");
+  endtask
+
+  // ----------------------------------------------------------
+  // Two write-backs pending in one bank
+  // ----------------------------------------------------------
+
+  // Inserts of W, X, G and H reach one bank of the slice two cycles apart,
+  // W ahead of the others by the gap. Y holds two entries, in ways 0 and 1,
+  // and its other bucket two, so G and H both insert into Y. Where W's
+  // write-back holds X, X and G are dispatched back to back and H reads Y
+  // with both X's and G's write-backs pending, G's the newer. H must see
+  // G in way 2 and take way 3, so G and H are both held afterwards.
+  task automatic two_pending_writes(input logic [2:0] slice, input logic [1:0] bank);
+    logic [12:0] y_bucket;
+    logic [12:0] y_hash;
+    logic [12:0] w_bucket;
+    logic [12:0] x_bucket;
+    logic [12:0] z_bucket;
+    logic [12:0] y_b1  [$];
+    logic [33:0] y_tag [$];
+    logic [33:0] g_tag;
+    logic [33:0] h_tag;
+    logic [27:0] g_id;
+    logic [27:0] h_id;
+
+    for (int gap = 0; gap < 6; gap++) begin
+      y_bucket = {8'(8 * gap), bank, slice};
+      y_hash   = {8'd0, 2'd1, 3'd2};
+      w_bucket = {8'(8 * gap + 1), bank, slice};
+      x_bucket = {8'(8 * gap + 2), bank, slice};
+      z_bucket = {8'(8 * gap + 3), bank ^ 2'd1, slice ^ 3'd1};
+
+      make_pair_set(y_bucket, y_hash, 4);
+      y_b1  = set_b1;
+      y_tag = set_tag;
+      lookup_all(y_b1, y_tag);
+      drain();
+
+      g_tag = tag_with_fold(y_hash);
+      h_tag = tag_with_fold(y_hash);
+      g_id  = new_record_id();
+      h_id  = new_record_id();
+      send_record(w_bucket, tag_with_fold({8'd0, 2'd2, 3'd4}), new_record_id(), 1'b1, 1'b1,
+                  WANT_NEW);
+      for (int i = 0; i < gap; i++) begin
+        send_record(z_bucket, tag_with_fold({8'd0, 2'd0, 3'd2}), new_record_id(), 1'b1, 1'b1,
+                    WANT_NEW);
+      end
+      send_record(x_bucket, tag_with_fold({8'd0, 2'd3, 3'd4}), new_record_id(), 1'b1, 1'b1,
+                  WANT_NEW);
+      send_record(y_bucket, g_tag, g_id, 1'b1, 1'b1, WANT_NEW);
+      send_record(y_bucket, h_tag, h_id, 1'b1, 1'b1, WANT_NEW);
+      drain();
+
+      send_record(y_bucket, g_tag, new_record_id(), 1'b1, 1'b1, WANT_DUP, g_id);
+      send_record(y_bucket, h_tag, new_record_id(), 1'b1, 1'b1, WANT_DUP, h_id);
+      lookup_all(y_b1, y_tag);
+      drain();
+    end
   endtask
 
   // ----------------------------------------------------------
