@@ -27,8 +27,9 @@ committed files (slice `slice_route_7`, top `top_route_18`, B slice
 `slice_b_eco_3`; routed DEF md5 `864f74...`, `621bb3...`, `ae06ed...`), and
 the figures below come from that run. Later commits change the order of
 make's proofs under `-j`, add a floorplan check of the top's link stages
-that stays outside CI (`make check-units`, listed), and change documents,
-records and pending text. Each run that decided something has a row in
+that stays outside CI (`make check-units`, listed), add two bench cases
+for the slices' mutant survivors (checked again by sign-off's slice bench
+and mutant checks), and change documents, records and pending text. Each run that decided something has a row in
 `runs/runs.csv` and a record in `runs/` (`runs/2026-12-26_seventh_pass.rst`
 for this pass). Every miss is listed with its figure in `signoff/pending`.
 
@@ -42,7 +43,7 @@ stand against the requirements, the plan or the project's own targets.
 - **Top, A**: whole run **SIGNOFF PASS** (29 checks, DRC with 258 rules clean, LVS, levels, mutants 29 of 30 and 20 of 20, coverage 100% and 99.8%). Hold +9.7 ps at FF, power 323.1 mW, static drop 0.39%. Flat timing with the eight slice netlists meets every corner and mode.
 - **Top, B**: whole run **SIGNOFF PASS** (29 checks) on A's top layout with the B slice's views, GDS and bench. Hold +9.7 ps, power 324.3 mW; mutants 29 of 30 and 20 of 20, the sixth pass's survivor in B's victim select now caught.
 - **make signoff**: every step passed but three listed misses: `check-targets` (slice utilization), `check-clock-tree` (the skew inside a slice at SS) and the checker's direct proof of the B slice's ECO netlist, which ends without an answer.
-- **Open**: the skew inside a slice with its SRAMs (72.3 ps at SS against 60 ps), the slice's utilization after clock gating (56.1% against 62%), the positions of the top's link stages (`make check-units`), the top's logic outside the plan's west column, the top's placement estimate, the flow's pessimistic reading of port budgets, the checker's direct proof of the ECO netlist, one top mutant that no legal stimulus shows and one mutant in each slice that the bench misses (`signoff/pending`). One finding of the review of the top's placement is open (DR-27).
+- **Open**: the skew inside a slice with its SRAMs (72.3 ps at SS against 60 ps), the slice's utilization after clock gating (56.1% against 62%), the positions of the top's link stages (`make check-units`), the top's logic outside the plan's west column, the top's placement estimate, the flow's pessimistic reading of port budgets, the checker's direct proof of the ECO netlist, and one top mutant that no legal stimulus shows (`signoff/pending`). One finding of the review of the top's placement is open (DR-27).
 - **Next build**: the slice's tree under a 50 ps skew limit, the top's tree under a 0 ps limit with a second slice pin trim, and the top without the layout tool's buffering for crosstalk noise were built together and passed the quick sign-off of each level and every clock and flat timing target: skew in a slice 27.6 ps and die skew 89.1 ps at SS, 73,747 top cells where there are 92,715 (run record, sections 2, 5 and 8). They are not in the released layouts, and their whole sign-off has not been run.
 
 The top's setup of 0.0 ps in sign-off comes from the scan lockup latches,
@@ -76,7 +77,7 @@ tool that runs each step.
 | Static drop | 2.0% slice plus 1.0% top, 3% in all | slice 0.81%, top 0.39%, 1.20% in all | met |
 | Testbench | all runs pass, under 40 s | 12 of 12 runs pass | met |
 | Coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; slice A and B 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 control in each whole run (96.7%). Top A and B: one survivor that no legal stimulus shows. Slice A and B: one survivor each that the bench misses, listed | met, survivors listed |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 control in each whole run (96.7%). Top A and B: one survivor that no legal stimulus shows. Slice A and B: one survivor each, both caught by bench cases added after the release run (30 of 30 in sign-off's slice mutant checks on the extended bench) | met, top survivor listed |
 | Equivalence | routed netlists equal to the RTL | A: both levels, synthesized and routed; B: the ECO netlist equal to the patched synthesis (sign-off), the patched synthesis equal to the patched RTL (checker); the checker's direct proof of the ECO netlist ends without an answer | open: direct B proof |
 | B ECO | at most 300 cells added or moved, frozen clock tree, pins and outline | 281 added, 1 moved, 65 removed; frozen check passes | met |
 | Scan shift | every chain shifts on the routed netlists | slice A 2 chains; B 2 chains; top 17 chains (195 s) | met |
