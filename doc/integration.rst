@@ -330,7 +330,8 @@ Both slices are signed off. The whole sign-off run passes on
 ``slice_route_7`` (28 checks, setup +2.9 ps at SS, hold +10.3 ps) and on
 ``slice_b_eco_3`` (29 checks, setup +2.6 ps, hold +7.0 ps). The top's whole
 run of A on ``top_route_18`` passes too (29 checks, hold +9.7 ps at FF), and
-the B top's result stands in the status table of the project README. Each open miss
+so does the B top's (29 checks, hold +9.7 ps). All four results come from one
+``make signoff`` in a clean clone (run record of the seventh pass). Each open miss
 stands in ``signoff/pending`` with its figure and the layout it was read on.
 The misses that matter for integration are summarized here.
 
@@ -360,7 +361,10 @@ The top's own logic is left to the placer and does not stand in the west
 column that the plan gives it. The crossbar and the resolver are placed in the
 middle of the south band, where the links of the slices meet (Fingerprint
 Index Block Specification, section 8.2). Held in the column by placement
-regions, the units lengthened the links and failed setup.
+regions, the units lengthened the links and failed setup. Nothing holds them
+where they stand: on ``top_route_18`` one crossbar register sits in the north
+band and slice 0's request links route up to 1,021 um, against the 748 um
+that ``make check-units`` allows. Every link meets setup in sign-off.
 
 The remaining misses concern the flow's own readings and the slice's fill.
 The routing stage reads the slice's setup as -0.2 ps at SS where sign-off
