@@ -19,19 +19,21 @@ bank picks the entry to evict (specification, section 10).
 
 ## Status
 
-This is the seventh pass. One `make -k -j2 signoff SIGNOFF_RECORD=1` from a
-clean clone at commit `3a0619c` signed off both steppings at both levels and
-ran every project measurement; its whole runs went one at a time. The
-layouts are those of the sixth pass, rebuilt byte for byte from the
+This is the seventh pass. In a clean clone whose `build/` started empty,
+`make gds abstract stepping-b` built the layouts, and `make -k -j2 signoff
+SIGNOFF_RECORD=1` at commit `3a0619c` signed off both steppings at both
+levels and ran every project measurement; its whole runs went one at a time.
+The layouts are those of the sixth pass, rebuilt byte for byte from the
 committed files (slice `slice_route_7`, top `top_route_18`, B slice
 `slice_b_eco_3`; routed DEF md5 `864f74...`, `621bb3...`, `ae06ed...`), and
 the figures below come from that run. Later commits change the order of
 make's proofs under `-j`, add a floorplan check of the top's link stages
-that stays outside CI (`make check-units`, listed), add two bench cases
-for the slices' mutant survivors (checked again by sign-off's slice bench
-and mutant checks), and change documents, records and pending text. Each run that decided something has a row in
-`runs/runs.csv` and a record in `runs/` (`runs/2026-12-26_seventh_pass.rst`
-for this pass). Every miss is listed with its figure in `signoff/pending`.
+that stays outside CI (`make check-units`, listed), add two bench cases for
+the slices' mutant survivors (checked again by sign-off's slice bench and
+mutant checks), and change documents, records and pending text. Each run
+that decided something has a row in `runs/runs.csv` and a record in `runs/`
+(`runs/2026-12-26_seventh_pass.rst` for this pass). Every miss is listed
+with its figure in `signoff/pending`.
 
 **Release 1.0** stands on these layouts. Build A with `make gds abstract`, B
 with `make stepping-b`, and the hand-off views of both with `make handoff`
