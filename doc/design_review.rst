@@ -119,7 +119,7 @@ A cover marked *planned* is added by the milestone named in it.
      - About 1 mm of clock wire to slice 3 on RVT buffers, a gate and two
        stages give about 655 ps of insertion.
      - Moderate
-     - At most 400 ps to every slice clock pin on LVT buffers and 220 ps
+     - At most 400 ps to every slice clock pin on SLVT buffers and 220 ps
        inside a slice.
      - Planned: the insertion and skew script on each routed level and flat
        (first full pass).

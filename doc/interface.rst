@@ -75,8 +75,8 @@ is asserted.
 The stream is a sequence of packets. The first beat of each packet has
 ``s_axis_tuser[1]`` set, and the last has ``s_axis_tlast`` set (a packet of one
 beat has both). ``s_axis_tuser[0]`` on the first beat gives the kind of the
-packet, 0 for object data and 1 for fingerprint records. Both ``tuser`` bits
-are ignored on other beats.
+packet, 0 for object data and 1 for fingerprint records. Bit 0 is ignored on
+other beats, and a beat with bit 1 set always starts a packet.
 
 The index discards beats in two cases, and counts each discarded beat in
 ``CNT_DROPPED``.
@@ -86,10 +86,9 @@ The index discards beats in two cases, and counts each discarded beat in
   is discarded up to the next first beat. Software must send that packet again.
 * A record packet ends with an odd beat. The unpaired beat is discarded.
 
-A beat with the first-beat flag that arrives while a packet is still open
-starts a new packet. The open packet is abandoned: a chunk in progress gives no
-result and takes no chunk ID, a half record is discarded, and ``CNT_ABORTED``
-counts the abandoned packet. Beats of an abandoned packet are not counted in
+A first beat that arrives while a packet is still open abandons the open
+packet: a chunk in progress gives no result and takes no chunk ID, a half
+record is discarded, and ``CNT_ABORTED`` counts the abandoned packet. Beats of an abandoned packet are not counted in
 ``CNT_DROPPED``.
 
 3.2 Object data
@@ -149,8 +148,9 @@ i    K_i             i    K_i
 3    ``0x5CEDC834``  7    ``0x98FC1C14``
 ===  ==============  ===  ==============
 
-``CHUNK_MASK`` is sampled at the first byte of each chunk, so a write takes
-effect from the next chunk that starts after the write has completed. With
+The chunker samples ``CHUNK_MASK`` when it takes the beat that holds a chunk's
+first byte, at the latest before ``s_axis`` accepts the fourth beat after it. A
+chunk that it starts while the write is in progress may use either value. With
 ``CHUNK_MASK`` = 0 every chunk of a long packet is exactly 256 bytes.
 
 4.2 Fingerprint
@@ -205,9 +205,9 @@ The chunk ID of a data chunk is taken from ranges that software supplies, so
 that an ID stays unique while software still uses the chunk that holds it.
 Software writes ``ID_BASE`` and then ``ID_COUNT``, which queues the range
 ``ID_BASE`` to ``ID_BASE + ID_COUNT - 1``, modulo 2^28. The queue holds four
-ranges, including the one in use. Every data chunk takes the next ID, in stream
-order, whether it turns out new or a duplicate. Fingerprint records carry their
-own IDs and take none.
+ranges, including the one in use. A range leaves the queue when its last ID is
+taken. Every data chunk takes the next ID, in stream order, whether it turns
+out new or a duplicate. Fingerprint records carry their own IDs and take none.
 
 While no ID is left, the next data chunk waits at the fingerprinter and the
 stream stalls (``s_axis_tready`` low once the pipeline is full). The queue is
@@ -218,6 +218,7 @@ empty after ``rst_n``, so software must supply a range before it sends data.
 
 Each result is one beat of ``m_axis_tdata``. Results of chunks and records
 leave in stream order. Eviction records can leave between any two of them.
+How long a result takes to leave is free, apart from the bound in section 7.1.
 
 =======  ==============  ======================================================
 Bits     Field           Meaning
@@ -249,7 +250,9 @@ that has left the table, which software keeps in its full index.
 Every chunk or record is one lookup, issued in stream order. The lookup probes
 ``b1`` and ``b2``. If either holds a matching entry, the result is a duplicate
 candidate with that entry's chunk ID. Otherwise the fingerprint is inserted in
-the bucket with more free ways (``b1`` on a tie), and the result is new.
+the bucket with more free ways (``b1`` on a tie), and the result is new. An
+insert or kick into a bucket with a free way takes its lowest-numbered free
+way.
 
 An insert into a full bucket evicts the way that the bank's victim pointer
 names (A stepping). Each bank has one pointer, which is way 0 after ``rst_n``
@@ -266,6 +269,9 @@ victim moves as a kick to its other bucket, where it is
 installed or evicts the next victim, and so on. A chain makes at most 32 kicks.
 When the 32nd kick finds its bucket full, the kicked entry is installed and the
 entry it displaces leaves as an eviction record. Eight chains can be in flight.
+Each insert takes the lowest-numbered free chain slot when it is issued, and
+its chain keeps that chain ID. Without contention, a chain's eviction record
+leaves at most 240 cycles after the new result of the insert that started it.
 
 The table holds 32,768 entries. Its contents are lost at ``rst_n``, so software
 reloads them with fingerprint records.
@@ -294,8 +300,10 @@ The outcomes below are fixed, unless the table says that the order is free.
 Case                                            Outcome
 ==============================================  ==============================================
 Same fingerprint twice in flight                The later lookup is answered from the earlier
-                                                one: a duplicate of its ID when it inserted,
-                                                or of the ID it found. It never reaches a slice.
+                                                one, even if that entry has since been
+                                                evicted. It gives a duplicate of the earlier
+                                                one's ID when that one inserted, or of the ID
+                                                it found, and never reaches a slice.
 Probe against a kick and its release            The probe finds the entry: at the source bank's
                                                 departure record before the release, at the
                                                 destination after the kick.
@@ -313,8 +321,9 @@ Back-to-back messages to one row                The second message sees the firs
                                                 write. The bank holds it one cycle.
 Lookup and insert of different fingerprints     Free order inside the index. Results keep
                                                 stream order.
-CHUNK_MASK written during traffic               Applies from the next chunk that starts after
-                                                the write completes.
+CHUNK_MASK written during traffic               A chunk that starts while the write is in
+                                                progress may use either value, and later
+                                                chunks use the new one (section 4.1).
 ID range written during traffic                 Queued behind the ranges already held.
 Eviction record against later results           Free: an eviction record may leave between
                                                 any two results.
@@ -325,24 +334,28 @@ Eviction record against later results           Free: an eviction record may lea
 
 The registers are 32 bits wide on APB (APB3, with wait states).
 ``apb_prdata`` and ``apb_pslverr`` are zero except while ``apb_pready`` is
-high, and in a cycle in which ``presetn`` has just removed a completion. ``VERSION`` is
-held in the ``pclk`` domain. All other registers are held in the ``clk`` domain
-and are reached through a four-phase handshake between the clocks, which takes
-about six ``pclk`` cycles. An access completes with ``apb_pslverr`` set when the
-address is not in the table or not a multiple of 4, when it writes a
-read-only register, when it
-writes ``ID_COUNT`` while the range queue is full, or when the ``clk`` domain
-is in reset or in its init sweep. Such an access changes nothing.
+high, and for one ``pclk`` cycle as the synchronized ``presetn`` takes effect,
+when they may hold a completion that it cancelled. ``VERSION`` is held in the
+``pclk`` domain. All other registers are held in the ``clk`` domain and are
+reached through a four-phase handshake between the clocks, in which an access
+to a ``clk`` domain register has four wait states. An access completes with
+``apb_pslverr`` set when the address is not in the table or not a multiple of
+4, when it writes a read-only register, when it writes ``ID_COUNT`` while the
+range queue is full, when the ``clk`` domain is in reset or in its init sweep,
+or when it reaches a register other than ``VERSION`` in the first ``pclk``
+cycle after ``presetn``'s synchronized release. Such an access changes nothing.
 
 =======  ================  ====  ==============  ======================================
 Offset   Name              Type  Reset           Function
 =======  ================  ====  ==============  ======================================
 0x000    ``VERSION``       RO    ``0x46500100``  Block identity and revision
-0x004    ``STATUS``        RO    0               Bit 0 ready, bit 1 no chunk ID left,
-                                                 bits 12:8 lookups in flight (0 to 16),
+0x004    ``STATUS``        RO    0x3 after the   Bit 0 ready, bit 1 no chunk ID left,
+                                 sweep           bits 12:8 lookups in flight (0 to 16),
                                                  bits 19:16 chains in flight (0 to 8)
 0x008    ``CHUNK_MASK``    RW    ``0xFFE00000``  Gear hash mask
-0x010    ``ID_BASE``       RW    0               First ID of the next range, bits 27:0
+0x010    ``ID_BASE``       RW    0               First ID of the next range, bits 27:0.
+                                                 An ``ID_COUNT`` write leaves it
+                                                 unchanged
 0x014    ``ID_COUNT``      RW    0               Write: queue a range of this many IDs
                                                  (bits 27:0, 0 queues nothing). Read:
                                                  IDs left in all queued ranges
@@ -358,10 +371,10 @@ Offset   Name              Type  Reset           Function
 =======  ================  ====  ==============  ======================================
 
 Counters wrap at 2^32. ``CNT_DUPS``, ``CNT_NEW`` and ``CNT_EVICT`` count
-results as they are transferred on ``m_axis``. Reserved bits read 0. ``STATUS`` bit 0 is set once the
-init sweep after ``rst_n`` has finished and the index takes beats. With the
-range queue empty, ``ID_NEXT`` reads the ID after the last one taken (0 after
-``rst_n``).
+results as they are transferred on ``m_axis``. Reserved bits read 0.
+``STATUS`` bit 0 is set once the init sweep after ``rst_n`` has finished. With
+the range queue empty, ``ID_NEXT`` reads the ID after the last one taken (0
+after ``rst_n``).
 
 9. Clocks and resets
 ====================
@@ -387,9 +400,11 @@ Reset        Minimum length    Effect of this reset alone
 ``rst_n``    8 ``clk`` cycles  The whole ``clk`` domain: stream, index, chains,
                                results, configuration, chunk ID queue and
                                counters. The table is cleared by an init sweep of
-                               256 cycles after release, and ``STATUS`` bit 0
-                               then rises. Until it does, ``s_axis_tready`` and
-                               ``m_axis_tvalid`` are low, and accesses to ``clk``
+                               256 cycles after release. ``s_axis_tready`` is
+                               high from the 268th rising ``clk`` edge after
+                               ``rst_n`` rises, and ``STATUS`` bit 0 a cycle
+                               earlier. Until ``STATUS`` bit 0 is set,
+                               ``m_axis_tvalid`` is low and accesses to ``clk``
                                domain registers complete with ``apb_pslverr``.
 ``presetn``  4 ``pclk``        The APB interface only. A transfer in progress is
              cycles            abandoned, and a write that has already been
@@ -410,7 +425,7 @@ both resets together, each domain behaves as with its own reset alone.
 
 The first cycle after either reset's synchronized release may carry a transfer:
 a beat on the stream once ``s_axis_tready`` is high, and an APB access to
-``VERSION`` at once.
+``VERSION`` at once and to the other registers from the next cycle.
 
 10. Slice interface
 ===================

@@ -139,11 +139,12 @@ Cycle  Stage       Work in the model
 Two holds apply at dispatch. A message is held one cycle when the message
 ahead of it in dispatch has the same row. No message is dispatched in a
 cycle in which the write-back buffer holds an entry, because that entry takes
-its macro in that cycle. A full row takes the lowest free way, or else the way
-that the rotating pointer names, as in the A stepping. The source sends
-probes, inserts, kicks (with or without the kick limit reached) and releases.
-A chain sends again only when its record is cleared or its release is ahead in
-the FIFO, and a release is sent at any time after its record exists.
+its macro in that cycle. A row with a free way takes the lowest one, and a
+full row the way that the rotating pointer names, as in the A stepping. The
+source sends probes, inserts, kicks (with or without the kick limit reached)
+and releases. A chain sends again only when its record is cleared or its
+release is ahead in the FIFO, and a release is sent at any time after its
+record exists.
 
 3.2 Checks
 ----------

@@ -336,7 +336,7 @@ Uncertainty is 25 ps for setup and 8 ps for hold. Setup is signed off at SS
 view is typical only. Clock insertion is at most 650 ps from the ``clk`` pin to
 any sink, and skew at most 120 ps over the die and 60 ps within a slice, with
 SRAM clock pins counted as sinks. The insertion is shared as at most 420 ps
-from the pin to every slice clock pin, on LVT clock buffers, and at most 230 ps
+from the pin to every slice clock pin, on SLVT clock buffers, and at most 230 ps
 inside a slice. The split was first 400 and 220 ps. The clock-gated slice
 measures 221.8 to 224.7 ps from its pin to its sinks at SS (``slice_route_7``
 in ``top_route_18``), one gate level more than before, so the slice's share
@@ -371,8 +371,8 @@ recovers by itself when either side is reset during a transfer.
 Every flop is a scan flop with a synchronous reset, except the reset
 synchronizers, which ``test_mode`` bypasses and which are on no chain. The
 slice has two chains and the top 17 chain ports. Top chain *k* (0 to 15) runs
-through a top segment and chain *k* mod 2 of slice *k*/2, with a lockup latch
-where it enters the slice. Chain 16 holds the ``pclk`` flops, so no chain
+through chain *k* mod 2 of slice *k*/2 and then a top segment, with a lockup
+latch where it leaves the slice. Chain 16 holds the ``pclk`` flops, so no chain
 changes clock.
 
 7. Ports

@@ -83,7 +83,7 @@ reason = "scan flops and chains are added by the layout flow; function holds sca
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "a lockup latch, open while the clock is low, where each top chain enters a slice"
+reason = "a lockup latch, open while the clock is low, where each top chain leaves a slice"
 
 [[allow]]
 what   = "unread_input"
