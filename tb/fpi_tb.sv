@@ -32,8 +32,10 @@ module fpi_tb;
   localparam int          RST_CYCLES    = 8;
   localparam int          PRST_CYCLES   = 4;
   localparam int          FILL_TARGET   = 29492;
-  localparam int          ACK_WINDOW    = 48;
   localparam int          RELEASE_SHOTS = 12;
+  localparam int          WRITE_TAIL    = 25;
+  localparam int          REPLAY_EDGES  = 2;
+  localparam int          SHOWN_MISSES  = 3;
 
   localparam int RESULT_NEW       = 0;
   localparam int RESULT_DUPLICATE = 1;
@@ -805,8 +807,10 @@ module fpi_tb;
   // APB master
   // ----------------------------------------------------------
 
-  longint  apb_done_at  = 0;
-  realtime apb_done_time = -1.0;
+  longint  apb_setup_at   = 0;
+  realtime apb_setup_time = -1.0;
+  longint  apb_done_at    = 0;
+  realtime apb_done_time  = -1.0;
 
   // An access called at the edge that ended the previous one takes its
   // setup phase at that edge, as a back-to-back APB transfer
@@ -821,6 +825,8 @@ module fpi_tb;
                             output logic [31:0] rdata, output bit error, output bit done);
     int waited;
     wait_apb_setup();
+    apb_setup_at   = cycle;
+    apb_setup_time = $realtime;
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite  <= write;
@@ -2555,6 +2561,14 @@ module fpi_tb;
   // results had left before its setup phase, no more than the records
   // that the port had taken when it completed. A read straight after a
   // write of CHUNK_MASK returns the written value.
+  function automatic void check_wait_states(input int expected, input string what);
+    int states;
+    states = int'((apb_done_time - apb_setup_time) / 10.0) - 2;
+    if (states != expected) begin
+      fail($sformatf("%s: %0d wait states, expected %0d", what, states, expected));
+    end
+  endfunction
+
   task automatic apb_wait_states();
     logic [31:0] value;
     logic [31:0] written;
@@ -2634,6 +2648,14 @@ module fpi_tb;
     apb_read(12'h040, value, 1'b1);
     apb_read(12'hFFC, value, 1'b1);
     apb_write(12'h800, 32'h1, 1'b1);
+
+    // Four wait states for a clk domain register, five where the access
+    // follows another at once
+    repeat (2) @(posedge pclk);
+    apb_read(REG_CNT_CHUNKS, value);
+    check_wait_states(4, "CNT_CHUNKS read after an idle cycle");
+    apb_read(REG_CNT_CHUNKS, value);
+    check_wait_states(5, "CNT_CHUNKS read right after another");
 
     // Wait states and back-to-back transfers during traffic
     apb_wait_states();
@@ -2719,6 +2741,10 @@ module fpi_tb;
     bit data;
     data = kind != 0;
     add_range(28'h030_0000 + 28'(beats_before * 64), 500);
+
+    // A write that completes in the clk cycle in which rst_n falls may be
+    // written again after the sweep, so the range's handshake closes first
+    repeat (REPLAY_EDGES) @(posedge clk);
     if (kind == 2) begin
       send_case(CASE_TLAST);
     end else if (kind == 1) begin
@@ -2893,8 +2919,13 @@ module fpi_tb;
     apb_expect(REG_CHUNK_MASK, DEFAULT_MASK, "mask after rst_n in test mode");
     check_counters("rst_n in test mode");
 
-    // A register read across rst_n at every offset
+    // A register read across rst_n at every offset, and rst_n in the tail
+    // of a write to each writable register and across a read
     mask_read_across_reset();
+    write_across_reset(REG_CHUNK_MASK, "CHUNK_MASK");
+    write_across_reset(REG_ID_BASE, "ID_BASE");
+    write_across_reset(REG_ID_COUNT, "ID_COUNT");
+    read_across_short_reset();
   endtask
 
   // ----------------------------------------------------------
@@ -2910,8 +2941,8 @@ module fpi_tb;
     logic [31:0] written;
     bit          error;
     bit          done;
-    longint      reset_at;
-    longint      ended_at;
+    realtime     reset_time;
+    realtime     ended_time;
     int          refused;
     int          carried;
 
@@ -2926,30 +2957,34 @@ module fpi_tb;
         begin
           wait_apb_setup();
           repeat (offset) @(posedge clk);
-          reset_at = cycle;
-          main_reset(RST_CYCLES, 0.1 + 0.01 * (offset % 50));
+          main_reset_start(0.1 + 0.01 * (offset % 50));
+          reset_time = $realtime;
+          repeat (RST_CYCLES - 1) @(posedge clk);
+          main_reset_end(0.1 + 0.01 * (offset % 50));
         end
       join
-      ended_at = apb_done_at;
+      ended_time = apb_done_time;
       if (!done) begin
         fail($sformatf("offset %0d: access hung across rst_n", offset));
       end
       wait_ready();
       apb_read(REG_CHUNK_MASK, value);
 
-      // A write acknowledged just before the reset may still be crossing
-      // back; one completed well after rst_n fell was carried out after it
-      if (error || ended_at < reset_at) begin
+      // A refused write changes nothing, and one completed without an error
+      // after rst_n fell is carried out after the sweep. A write completed
+      // just before may be cleared or written again.
+      if (error) begin
         if (value != DEFAULT_MASK) begin
-          fail($sformatf("offset %0d: mask %h after rst_n, expected the default", offset, value));
+          fail($sformatf("offset %0d: refused, but mask reads %h after rst_n", offset, value));
         end
-      end else if (ended_at > reset_at + ACK_WINDOW) begin
+      end else if (ended_time > reset_time) begin
         if (value != written) begin
           fail($sformatf("offset %0d: access completed after rst_n but mask reads %h",
                          offset, value));
         end
-      end else if (value != written && value != DEFAULT_MASK) begin
-        fail($sformatf("offset %0d: mask %h after rst_n", offset, value));
+      end else if (value != DEFAULT_MASK &&
+                   !(value == written && reset_time - ended_time < REPLAY_EDGES * clk_period)) begin
+        fail($sformatf("offset %0d: mask %h after rst_n, expected the default", offset, value));
       end
       refused += int'(error);
       carried += int'(!error && value == written);
@@ -3202,6 +3237,178 @@ module fpi_tb;
   endtask
 
   // ----------------------------------------------------------
+  // Test: reset across a register access
+  // ----------------------------------------------------------
+
+  // rst_n at its minimum length falls in each of the last clk cycles of a
+  // write, counted back from where an undisturbed write of the same
+  // register completes. A write refused with an error leaves the reset
+  // value, and one completed without an error is in effect after the sweep.
+  // For ID_COUNT that means the range is queued with the base written
+  // before it, so ID_BASE itself is not judged.
+  task automatic write_across_reset(input logic [11:0] addr, input string name);
+    logic [31:0] rdata;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] next;
+    logic [31:0] expected;
+    logic [27:0] base;
+    bit          error;
+    bit          done;
+    int          length;
+    int          refused;
+    int          carried;
+    int          early;
+    int          misses;
+    realtime     reset_time;
+    string       problem;
+
+    refused = 0;
+    carried = 0;
+    early   = 0;
+    misses  = 0;
+    for (int offset = 1; offset <= WRITE_TAIL; offset++) begin
+      base = 28'h0A0_0000 + 28'(offset << 8);
+      case (addr)
+        REG_CHUNK_MASK: written = 32'h0137_0000 + offset;
+        REG_ID_BASE:    written = 32'h0C40_0000 + (offset << 4);
+        default:        written = 32'h0000_0040 + offset;
+      endcase
+      if (addr == REG_ID_COUNT) begin
+        apb_write(REG_ID_BASE, {4'd0, base});
+      end
+
+      // Reference write, then the same access with rst_n in its tail
+      apb_write(addr, written ^ 32'h0000_0003);
+      length = int'(apb_done_at - apb_setup_at);
+      if (length <= WRITE_TAIL + 2) begin
+        fail($sformatf("%s write completed %0d clk cycles after its setup phase", name, length));
+        break;
+      end
+      fork
+        apb_access(1'b1, addr, written, rdata, error, done);
+        begin
+          wait_apb_setup();
+          repeat (length - offset - 1) @(posedge clk);
+          main_reset_start(0.3);
+          reset_time = $realtime;
+          repeat (RST_CYCLES - 1) @(posedge clk);
+          main_reset_end(0.3);
+        end
+      join
+      problem = "";
+      if (!done) begin
+        problem = "hung";
+      end else begin
+        wait_ready();
+        apb_read(addr, value);
+        apb_read(REG_ID_NEXT, next);
+        expected = addr == REG_CHUNK_MASK ? DEFAULT_MASK : 32'd0;
+        if (error) begin
+          if (value !== expected) begin
+            problem = $sformatf("refused, then reads %h after the sweep, expected the reset value %h",
+                                value, expected);
+          end
+        end else if (apb_done_time <= reset_time) begin
+          // Completed before rst_n fell: cleared, or written again where the
+          // reset came within two clk cycles of the completion
+          if (value !== expected &&
+              !(value === written && reset_time - apb_done_time < REPLAY_EDGES * clk_period)) begin
+            problem = $sformatf("completed before rst_n, then reads %h after the sweep", value);
+          end
+        end else if (value !== written) begin
+          problem = $sformatf("completed without error, then reads %h after the sweep", value);
+        end else if (addr == REG_ID_COUNT && next !== {4'd0, base}) begin
+          problem = $sformatf("range queued, but ID_NEXT reads %h, expected %h", next, base);
+        end
+      end
+      if (problem != "") begin
+        if (misses < SHOWN_MISSES) begin
+          fail($sformatf("%s write %h, rst_n %0d clk cycles before completion: %s", name, written,
+                         offset, problem));
+        end
+        misses++;
+      end
+      if (!done) begin
+        wait_ready();
+      end
+      refused += int'(done && error);
+      early   += int'(done && !error && apb_done_time <= reset_time);
+      carried += int'(done && !error && apb_done_time > reset_time && problem == "");
+    end
+    $display("rst_n in the last %0d clk cycles of a %s write: %0d refused, %0d in effect, %0d completed before rst_n, %0d misses",
+             WRITE_TAIL, name, refused, carried, early, misses);
+  endtask
+
+  // A short rst_n falls in steps of 125 ps across a CHUNK_MASK read, at 8
+  // and 9 clk cycles long. The read completes with an error, or returns
+  // the written value or the value after the reset.
+  task automatic read_across_short_reset();
+    logic [31:0] rdata;
+    logic [31:0] written;
+    bit          error;
+    bit          done;
+    realtime     delay;
+    int          refused;
+    int          kept;
+    int          cleared;
+    int          misses;
+
+    refused = 0;
+    kept    = 0;
+    cleared = 0;
+    misses  = 0;
+    written = 32'h1234_5678;
+    for (int length = RST_CYCLES; length <= RST_CYCLES + 1; length++) begin
+      for (int step = 0; step <= 48; step++) begin
+        delay = 36.0 + 0.125 * step;
+        apb_write(REG_CHUNK_MASK, written);
+        fork
+          apb_access(1'b0, REG_CHUNK_MASK, '0, rdata, error, done);
+          begin
+            wait_apb_setup();
+            #(delay);
+            rst_n = 1'b0;
+            #(length * clk_period);
+            rst_n = 1'b1;
+          end
+        join
+        if (!done) begin
+          if (misses < SHOWN_MISSES) begin
+            fail($sformatf("mask read hung, rst_n %0.3f ns after setup for %0d cycles", delay,
+                           length));
+          end
+          misses++;
+        end else if (error) begin
+          refused++;
+        end else if (rdata == written) begin
+          kept++;
+        end else if (rdata == DEFAULT_MASK) begin
+          cleared++;
+        end else begin
+          if (misses < SHOWN_MISSES) begin
+            fail($sformatf("mask read %h without error, rst_n %0.3f ns after setup for %0d cycles",
+                           rdata, delay, length));
+          end
+          misses++;
+        end
+        wait_ready();
+      end
+    end
+    $display("mask reads across a short rst_n: %0d refused, %0d before the reset, %0d after it, %0d misses",
+             refused, kept, cleared, misses);
+  endtask
+
+  task automatic test_reset_access();
+    reset_both();
+    edge_checks = 1'b1;
+    write_across_reset(REG_CHUNK_MASK, "CHUNK_MASK");
+    write_across_reset(REG_ID_BASE, "ID_BASE");
+    write_across_reset(REG_ID_COUNT, "ID_COUNT");
+    read_across_short_reset();
+  endtask
+
+  // ----------------------------------------------------------
   // Main sequence
   // ----------------------------------------------------------
 
@@ -3279,6 +3486,9 @@ module fpi_tb;
       end
       "random": begin
         test_random();
+      end
+      "reset_access": begin
+        test_reset_access();
       end
       "mask_read": begin
         reset_both();
