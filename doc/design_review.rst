@@ -15,9 +15,10 @@ the plan. Each finding below has a failing case worked
 through the plan, the fix that was made to it, and the test or run that covers
 it. Findings DR-18 to DR-21 come from a second reading of the plan against the
 requirements and changed the interface (chunk ID ranges, the first-beat flag
-and resets synchronized on assertion) and the top floorplan (62 um bands). Findings DR-22 to DR-25 came from the
-project's own runs after the RTL freeze, and DR-26 to DR-33 from the review
-of the top's placement in section 2.
+and resets synchronized on assertion) and the top floorplan (62 um bands).
+Findings DR-22 to DR-25 and DR-34 came from the project's own runs after the
+RTL freeze, and DR-26 to DR-33 from the review of the top's placement in
+section 2.
 
 The table gives the status of each cover at the commit that the README names.
 A cover marked *planned* is added by the milestone named in it.
@@ -397,3 +398,22 @@ band. The findings below are open unless the fix column says otherwise.
        in the south row, each from west to east.
      - Document change in this pass. ``check-floorplan`` checks the rows,
        orientations and channels, not the numbering.
+   * - DR-34
+     - A write to ``CHUNK_MASK``, ``ID_BASE`` or ``ID_COUNT`` whose
+       ``rst_n`` falls 48 to 72 ``clk`` cycles after its setup phase, after
+       the ``clk`` side has served it and before ``apb_pready``, completes
+       without ``apb_pslverr``, and after the sweep the register holds its
+       reset value. After a short ``rst_n`` the ``clk`` side serves a read
+       a second time and rewrites the response that ``pclk`` is taking
+       (interface specification, section 9.2). Found by a probe of the
+       design after release, not by the design review.
+     - Serious
+     - The ``clk`` half of the handshake is reset by ``presetn`` alone, and
+       a write that ``rst_n`` meets is written again after the sweep
+       (specification, sections 1 and 6).
+     - Testbench run ``test=reset_access``: ``rst_n`` at its minimum length
+       at each of the last 25 ``clk`` cycles of a write to each writable
+       register, with the register read back, and ``rst_n`` swept in
+       sub-cycle steps across a read while the response is checked to hold
+       whenever the synchronized acknowledge is high. It fails on the
+       earlier RTL.

@@ -338,7 +338,8 @@ high, and for one ``pclk`` cycle as the synchronized ``presetn`` takes effect,
 when they may hold a completion that it cancelled. ``VERSION`` is held in the
 ``pclk`` domain. All other registers are held in the ``clk`` domain and are
 reached through a four-phase handshake between the clocks, in which an access
-to a ``clk`` domain register has four wait states. An access completes with
+to a ``clk`` domain register has four wait states, or five when its setup
+phase directly follows the completion of another such access. An access completes with
 ``apb_pslverr`` set when the address is not in the table or not a multiple of
 4, when it writes a read-only register, when it writes ``ID_COUNT`` while the
 range queue is full, when the ``clk`` domain is in reset or in its init sweep,
@@ -404,8 +405,9 @@ Reset        Minimum length    Effect of this reset alone
                                high from the 268th rising ``clk`` edge after
                                ``rst_n`` rises, and ``STATUS`` bit 0 a cycle
                                earlier. Until ``STATUS`` bit 0 is set,
-                               ``m_axis_tvalid`` is low and accesses to ``clk``
-                               domain registers complete with ``apb_pslverr``.
+                               ``m_axis_tvalid`` is low and accesses that
+                               reach the ``clk`` domain complete with
+                               ``apb_pslverr``.
 ``presetn``  4 ``pclk``        The APB interface only. A transfer in progress is
              cycles            abandoned, and a write that has already been
                                passed to the ``clk`` domain takes effect. The
@@ -420,7 +422,12 @@ or a result delivered at the first two edges. After the sweep the index discards
 the next first beat (section 3.1). A register access that meets a ``rst_n``
 either completes with ``apb_pslverr`` or is carried out after the sweep, and a
 read that completes without error as the reset arrives may return the value
-from before or after the reset. With
+from before or after the reset. A write that the ``clk`` domain has taken when
+``rst_n`` arrives completes without an error and is written again when the
+sweep ends, unless ``presetn`` arrives first. An ``ID_COUNT`` write then queues
+its range from the ``ID_BASE`` that it was written with, which ``ID_BASE``
+reads again. A write that completes less than two ``clk`` cycles before
+``rst_n`` falls may be written again in the same way. With
 both resets together, each domain behaves as with its own reset alone.
 
 The first cycle after either reset's synchronized release may carry a transfer:

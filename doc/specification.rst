@@ -66,15 +66,19 @@ Unit                         Change and reason
                              issue rate stays above the need (two messages a
                              fingerprint against one fingerprint in 32
                              cycles); a message waits one cycle more.
-``fpi_apb_regs``             The ``clk`` side's response word and error flag
-                             are no longer cleared by ``rst_n``. An
-                             acknowledge that had already crossed to ``pclk``
-                             when the reset arrived completed the read
-                             without an error and with the cleared word 0,
-                             which the Interface Specification, section 9.2,
-                             does not allow (testbench case ``mask_read``,
-                             design review item DR-22). The response now
-                             holds the value that was served.
+``fpi_apb_regs``             The ``clk`` half of the register handshake is
+                             reset by ``presetn`` alone, through a
+                             synchronizer of its own on ``clk``, and the
+                             response word is written only where the
+                             acknowledge rises. A write that ``rst_n`` meets
+                             before its handshake closes is kept and written
+                             again when the sweep ends. Cleared by ``rst_n``,
+                             the handshake lost writes that it had already
+                             acknowledged and served a read a second time
+                             while ``pclk`` took its response, against the
+                             Interface Specification, section 9.2 (testbench
+                             runs ``reset_access`` and ``mask_read``, design
+                             review items DR-22 and DR-34).
 ``fpi_slice`` (synthesis)    Registers that share an enable are clock gated,
                              which the requirements ask for and the frozen
                              slice lacked. The routed slice's cells fell from
@@ -366,7 +370,16 @@ the top for each slice, again at the slice input and again in each bank, and
 the init sweep starts after the last stage. The minimum lengths (8 ``clk``
 cycles for ``rst_n``, 4 ``pclk`` cycles for ``presetn``) cover the synchronizer
 and every stage. The register handshake between the clocks is four-phase and
-recovers by itself when either side is reset during a transfer.
+belongs to the APB interface: its ``clk`` half is reset by ``presetn``,
+synchronized to ``clk``, so ``rst_n`` never reopens a request that has been
+answered. Once served, a request completes on the ``clk`` side's response,
+which ``rst_n`` leaves alone. The request is held up to the edge that
+completes the APB transfer, so a ``rst_n`` that meets the access finds the
+handshake still open, and an access that follows another at once has one wait
+state more. A write that ``rst_n`` meets before its acknowledge has fallen is
+kept in the ``clk`` half, with the ``ID_BASE`` of an ``ID_COUNT`` write, and
+written again at the first edge after the sweep. Requests served before then
+complete with ``apb_pslverr``.
 
 Every flop is a scan flop with a synchronous reset, except the reset
 synchronizers, which ``test_mode`` bypasses and which are on no chain. The

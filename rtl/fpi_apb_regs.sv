@@ -8,6 +8,7 @@ module fpi_apb_regs (
   input  logic        prst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        handshake_rst_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -113,8 +114,10 @@ module fpi_apb_regs (
   // the logic behind the port is in reset
   assign apb_pready = pready_reg & prst_n;
 
-  // A request opens only after the previous acknowledge has fallen, so a
-  // reset of either side mid-transfer leaves the handshake closed
+  // A request opens only after the previous acknowledge has fallen and
+  // completes on the clk side's response alone. It is held up to the edge
+  // that completes the transfer, so that the clk side sees a rst_n that
+  // meets the access while the handshake is still open.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       request       <= 1'b0;
@@ -129,17 +132,14 @@ module fpi_apb_regs (
       pready_reg  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
+      if (pready_reg) begin
+        request <= 1'b0;
+      end
       if (busy) begin
         if (ack_pclk) begin
           pready_reg  <= 1'b1;
           apb_pslverr <= response_error;
           apb_prdata  <= response_data;
-          request     <= 1'b0;
-          busy        <= 1'b0;
-        end else if (!ready_pclk) begin
-          pready_reg  <= 1'b1;
-          apb_pslverr <= 1'b1;
-          request     <= 1'b0;
           busy        <= 1'b0;
         end
       end else if (apb_access) begin
@@ -167,6 +167,18 @@ module fpi_apb_regs (
 
   logic        request_clk;
   logic        serve;
+  logic        serve_ok;
+  logic        serve_write;
+  logic        write_open;
+  logic        replay;
+  logic        replay_apply;
+  logic [3:0]  replay_index;
+  logic [31:0] replay_data;
+  logic [27:0] replay_base;
+  logic        write_now;
+  logic [3:0]  write_index;
+  logic [31:0] write_data;
+  logic [27:0] write_base;
   logic [31:0] read_value;
   logic        write_error;
 
@@ -179,15 +191,20 @@ module fpi_apb_regs (
   logic [31:0] count_dropped;
   logic [31:0] count_aborted;
 
+  // The clk half of the handshake is reset by presetn alone. Cleared by
+  // rst_n, it would serve a request that it had already answered while the
+  // pclk side still takes the first response.
   fpi_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (request),
     .q     (request_clk)
   );
 
   // The request fields have been stable for two edges when request_clk rises
-  assign serve = request_clk & !acknowledge;
+  assign serve       = request_clk & !acknowledge;
+  assign serve_ok    = rst_n & stat_ready & !replay & !write_error;
+  assign serve_write = serve & serve_ok & request_write;
 
   always_comb begin
     case (request_index)
@@ -210,40 +227,75 @@ module fpi_apb_regs (
 
   assign write_error = request_write & (request_index == REG_ID_COUNT) & id_queue_full;
 
+  // Handshake and replay
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      acknowledge <= 1'b0;
+      write_open  <= 1'b0;
+      replay      <= 1'b0;
+    end else begin
+      if (serve) begin
+        acknowledge <= 1'b1;
+        write_open  <= serve_write;
+      end else if (!request_clk) begin
+        acknowledge <= 1'b0;
+        write_open  <= 1'b0;
+      end
+      if (!rst_n & write_open) begin
+        replay <= 1'b1;
+      end else if (replay_apply) begin
+        replay <= 1'b0;
+      end
+    end
+  end
+
+  // A write that rst_n meets before its handshake closes has been cleared
+  // with the configuration, so it is kept here and written again after the
+  // sweep. An ID_COUNT write keeps the base of its range.
+  always_ff @(posedge clk) begin
+    if (serve_write) begin
+      replay_index <= request_index;
+      replay_data  <= request_data;
+      replay_base  <= id_push_base;
+    end
+  end
+
+  assign replay_apply = replay & rst_n & stat_ready;
+  assign write_now    = serve_write | replay_apply;
+  assign write_index  = replay ? replay_index : request_index;
+  assign write_data   = replay ? replay_data : request_data;
+  assign write_base   = replay ? replay_base : id_push_base;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acknowledge    <= 1'b0;
       cfg_chunk_mask <= MASK_RESET;
       id_push_base   <= '0;
       id_push_count  <= '0;
       id_push_valid  <= 1'b0;
     end else begin
       id_push_valid <= 1'b0;
-      if (serve) begin
-        acknowledge    <= 1'b1;
-        if (stat_ready & request_write & !write_error) begin
-          case (request_index)
-            REG_CHUNK_MASK: cfg_chunk_mask <= request_data;
-            REG_ID_BASE:    id_push_base   <= request_data[27:0];
-            REG_ID_COUNT: begin
-              id_push_count <= request_data[27:0];
-              id_push_valid <= request_data[27:0] != '0;
-            end
-            default: ;
-          endcase
-        end
-      end else if (!request_clk) begin
-        acknowledge <= 1'b0;
+      if (write_now) begin
+        case (write_index)
+          REG_CHUNK_MASK: cfg_chunk_mask <= write_data;
+          REG_ID_BASE:    id_push_base   <= write_data[27:0];
+          REG_ID_COUNT: begin
+            id_push_base  <= write_base;
+            id_push_count <= write_data[27:0];
+            id_push_valid <= write_data[27:0] != '0;
+          end
+          default: ;
+        endcase
       end
     end
   end
 
-  // The response is kept through rst_n, because the APB side can still take
-  // it on an acknowledge that crossed before the reset
+  // The response is written only where the acknowledge rises, and the
+  // acknowledge falls only after the request has, so the pclk side never
+  // sees it change
   always_ff @(posedge clk) begin
-    if (serve & rst_n) begin
-      response_data  <= (request_write | !stat_ready) ? 32'd0 : read_value;
-      response_error <= !stat_ready | write_error;
+    if (serve) begin
+      response_data  <= (request_write | !serve_ok) ? 32'd0 : read_value;
+      response_error <= !serve_ok;
     end
   end
 
@@ -297,5 +349,14 @@ module fpi_apb_regs (
       count_aborted <= count_aborted + 32'(event_aborted);
     end
   end
+
+  // ----------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------
+
+  // The pclk side may take the response at any edge while the synchronized
+  // acknowledge is high
+  response_held : assert property (@(posedge pclk) disable iff (prst_n !== 1'b1)
+    ack_pclk && $past(ack_pclk) |-> $stable(response_data) && $stable(response_error));
 
 endmodule

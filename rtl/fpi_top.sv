@@ -57,6 +57,7 @@ module fpi_top
 
   logic                             clk_rst_n;
   logic                             apb_rst_n;
+  logic                             apb_clk_rst_n;
   logic [SLICES-1:0]                slice_rst_n;
   logic [READY_BITS-1:0]            ready_count;
   logic                             index_ready;
@@ -128,6 +129,14 @@ module fpi_top
     .rst_n_in  (presetn),
     .test_mode (test_mode),
     .rst_n_out (apb_rst_n)
+  );
+
+  // presetn on clk, for the clk half of the register handshake
+  fpi_reset_sync u_apb_clk_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (presetn),
+    .test_mode (test_mode),
+    .rst_n_out (apb_clk_rst_n)
   );
 
   // ----------------------------------------------------------
@@ -267,6 +276,7 @@ module fpi_top
     .prst_n         (apb_rst_n),
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .handshake_rst_n (apb_clk_rst_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),

@@ -110,6 +110,13 @@ to     = ["u_apb_reset_sync.stage1"]
 modes  = ["func"]
 reason = "presetn is asynchronous and reaches only the first stage of its synchronizer on pclk"
 
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_clk_reset_sync.stage1"]
+modes  = ["func"]
+reason = "presetn also resets the clk half of the register handshake, through a synchronizer of its own on clk"
+
 # The register handshake: the request into clk, the acknowledge and the
 # index's ready flag into pclk, each through two stages
 [[crossing]]
@@ -121,12 +128,12 @@ reason = "single-bit levels of the four-phase register handshake and the ready s
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.request_index", "u_apb_regs.request_write", "u_apb_regs.request_data"]
-reason = "request fields are written before the request rises and held until its acknowledge is seen; clk reads them only while the synchronized request is high"
+reason = "request fields are written before the request rises and held until its acknowledge is seen; clk reads them only while the synchronized request is high, and keeps a write's fields in registers of its own for the write after the sweep"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
-reason = "response fields are written with the acknowledge and held until the request falls; pclk reads them only when the synchronized acknowledge is high"
+reason = "response fields are written only at the edge where the acknowledge rises, and the acknowledge, which rst_n leaves alone, falls only after the request has fallen; pclk reads them only while the synchronized acknowledge is high"
 
 # In shift, test_mode routes both resets past their synchronizers, so the
 # tester drives every reset flop directly; the resets are held inactive
