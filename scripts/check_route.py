@@ -13,6 +13,8 @@ FIGURES = [
     ("route_violations", "violations", lambda value: value == 0, "0"),
     ("wns_ps", "setup", lambda value: value >= 0.0, ">= 0 ps"),
     ("hold_wns_ps", "hold", lambda value: value >= 0.0, ">= 0 ps"),
+    ("shift_wns_ps", "shift_setup", lambda value: value >= 0.0, ">= 0 ps"),
+    ("shift_hold_wns_ps", "shift_hold", lambda value: value >= 0.0, ">= 0 ps"),
 ]
 
 
@@ -55,7 +57,8 @@ def main():
         return 2
 
     if args.self_test:
-        figures.update({"route_violations": "3", "wns_ps": "-1.0", "hold_wns_ps": "-1.0"})
+        figures.update({"route_violations": "3", "wns_ps": "-1.0", "hold_wns_ps": "-1.0",
+                        "shift_wns_ps": "-1.0", "shift_hold_wns_ps": "-1.0"})
         keys = set()
 
     print(f"{args.level}: {args.summary}")

@@ -41,6 +41,9 @@ if {$close_repair_design} {
 }
 repair_timing -setup -setup_margin $close_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode func
 detailed_placement
 check_placement
 

@@ -125,6 +125,18 @@ proc report_routed {stage} {
   puts $summary [format "%-22s %.1f" hold_wns_ps [sta::worst_slack -min]]
   puts $summary [format "%-22s %.1f" hold_tns_ps [sta::total_negative_slack -min]]
 
+  # Scan shift, read the same way
+  read_mode shift
+  read_spef $build_dir/$stage.spef
+  puts $summary [format "%-22s %.1f" shift_wns_ps [sta::worst_slack -max]]
+  puts $summary [format "%-22s %.1f" shift_tns_ps [sta::total_negative_slack -max]]
+  puts $summary [format "%-22s %.1f" shift_hold_wns_ps [sta::worst_slack -min]]
+  puts $summary [format "%-22s %.1f" shift_hold_tns_ps [sta::total_negative_slack -min]]
+  report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/${stage}_shift_hold_paths.rpt
+  report_checks -path_delay max -group_path_count 20 -digits 1 > $build_dir/${stage}_shift_paths.rpt
+  read_mode func
+  read_spef $build_dir/$stage.spef
+
   # Each violation in the router's report opens with its rule name
   set violations unread
   if {[file exists $build_dir/${stage}_drc.rpt]} {
