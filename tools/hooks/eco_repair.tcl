@@ -15,3 +15,8 @@ repair_timing -setup -setup_margin $::eco_setup_floor \
               -skip_size_down -skip_cell_moves -skip_placing_again \
               -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 0 -hold_missed_only
+
+# Scan shift holds the new flops' chain links too
+read_mode shift
+repair_timing -hold -hold_margin 0 -hold_missed_only
+read_mode func
