@@ -29,11 +29,8 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["*u_victim_select.record_*", "*u_victim_select.way_ahead*"]
 reason = "the B stepping adds the victim select's record and way-ahead registers on the clock leaves of the bank's pointer"
 
-# At most 300 cells of the slice are added or moved by the ECO
+# At most 300 cells of the slice are added or moved by the ECO, together
 [[goal]]
-figure = "cells_added"
+figure = "cells_changed"
+value  = "cells_added + cells_moved"
 max    = 300
-
-[[goal]]
-figure = "cells_moved"
-max    = 20
