@@ -20,7 +20,7 @@ PLACE_TCL     := $(addprefix flow/lib/,setup.tcl read_design.tcl scan.tcl report
                    run_place.tcl save.tcl)
 CTS_TCL       := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl run_cts.tcl save.tcl)
 ROUTE_TCL     := $(addprefix flow/lib/,setup.tcl read_design.tcl report.tcl trim_hold.tcl run_route.tcl save.tcl \
-                   extract.tcl close_timing.tcl)
+                   extract.tcl close_timing.tcl edge_vias.tcl) scripts/edge_via_nets.py
 # The ECO's own hook stays out of the stamps of the A stages
 HOOKS         := $(filter-out tools/hooks/eco_repair.tcl,$(wildcard tools/hooks/*.tcl))
 

@@ -162,6 +162,16 @@ set trunk_start_y  2.0
 set route_adjustments {
                         M2-M7  0.25
 }
+
+# The slices' rails and via stacks reach 9 nm past their outlines, and a
+# via of the top on the last M2 track, 39 nm below a slice, came within
+# 21 nm of one against the 23 nm corner rule. Vias of V1 to V3 are kept
+# 50 nm from the slices' edges by blocking M2 there, which no other wire
+# crosses; M3 is left open for the wires that climb to the slices' pins.
+set edge_via_master fpi_slice
+set edge_via_band   0.05
+set edge_via_cuts   {VIA12 VIA23 VIA34}
+set edge_via_layers {M2}
 # Each threshold's rows take its own fillers. The top's open area (about
 # 132,000 um2 outside the slices) takes decoupling cells of up to 22 sites
 # first: with two-site fillers alone it held 4.6 million instances, which

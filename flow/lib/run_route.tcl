@@ -57,6 +57,9 @@ if {![info exists close_repair_design]} {
   set close_repair_design 0
 }
 source flow/lib/close_timing.tcl
+if {[info exists edge_via_master]} {
+  source flow/lib/edge_vias.tcl
+}
 
 # A copy before fill, to go on from by hand after a failure in a later step
 write_db $build_dir/route_unfilled.odb
