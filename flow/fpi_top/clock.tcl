@@ -435,6 +435,30 @@ if {$wait == 8} {
   puts "clock root: stopped at 8 buffers, the slice target still short of the leg"
 }
 puts [format "clock root: %d buffers in front, slice target %.1f ps" $wait [expr {[top_register_mean] - $inside}]]
+
+# Where the tree comes out later than the leg, the leg waits instead, with
+# buffers in front of its head
+set leg_head [$block findInst clock_leg_0]
+lassign [$leg_head getLocation] wait_x wait_y
+set leg_wait 0
+while {[get_property [get_pins [lindex $clock_leg_slices 0]/clk] arrival_max_rise] <
+       [top_register_mean] - $inside - $slice_pin_tolerance && $leg_wait < 8} {
+  set input [$leg_head findITerm A]
+  set net [$input getNet]
+  set buffer [odb::dbInst_create $block $master clock_leg_wait_$leg_wait]
+  $buffer setLocation $wait_x $wait_y
+  $buffer setPlacementStatus PLACED
+  set wait_net [odb::dbNet_create $block clock_leg_wait_net_$leg_wait]
+  $wait_net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $wait_net
+  $input connect $wait_net
+  incr leg_wait
+  estimate_parasitics -placement
+}
+puts [format "clock leg: %d buffers in front, %.1f ps" $leg_wait \
+          [get_property [get_pins [lindex $clock_leg_slices 0]/clk] arrival_max_rise]]
 detailed_placement
 estimate_parasitics -placement
 
