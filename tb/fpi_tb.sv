@@ -2851,6 +2851,13 @@ module fpi_tb;
     drain();
     apb_expect(REG_CHUNK_MASK, case_mask(CASE_MASK_OTHER), "mask after presetn alone");
     check_counters("presetn in traffic");
+
+    // A clk domain register in the first cycle after presetn's release is
+    // refused, because the ready flag has not yet crossed again
+    apb_reset(PRST_CYCLES, 0.5);
+    wait_apb_release();
+    apb_read(REG_CHUNK_MASK, value, 1'b1);
+    apb_expect(REG_CHUNK_MASK, case_mask(CASE_MASK_OTHER), "mask in the second cycle after presetn");
     apb_write(REG_CHUNK_MASK, DEFAULT_MASK);
 
     // Both resets together in mid-traffic, each at its minimum length
