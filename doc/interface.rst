@@ -424,7 +424,7 @@ either completes with ``apb_pslverr`` or is carried out after the sweep, and a
 read that completes without error as the reset arrives may return the value
 from before or after the reset. A write that the ``clk`` domain has taken when
 ``rst_n`` arrives completes without an error and is written again when the
-sweep ends, unless ``presetn`` arrives first. An ``ID_COUNT`` write then queues
+sweep ends, unless ``presetn`` arrives before then. An ``ID_COUNT`` write queues
 its range from the ``ID_BASE`` that it was written with, which ``ID_BASE``
 reads again. A write that completes less than two ``clk`` cycles before
 ``rst_n`` falls may be written again in the same way. With

@@ -294,11 +294,11 @@ Repeated wire on M6 and M7 costs about 40 ps per 100 um, so 0.65 mm needs
 about 260 ps. The routed links take far longer than this estimate: on
 ``top_route_17`` the worst register end at SS was slice 0's kick link into
 the crossbar, with 306 ps inside the slice to its pin and 620 ps of repeaters
-and wire to the register, which met setup by 1.3 ps in the flow. On
-``top_route_18`` the top's registers are clocked about 70 ps later (section
-8.2), the kick links keep 57 ps and more, and the worst register end is in
-the chunker (+29.7 ps). If placement misses, registers move along the links
-and the cycle count stays at 7.
+and wire to the register, which met setup by 1.3 ps in the flow. Since
+``top_route_18`` the top's registers are clocked later than the slices'
+(section 8.2), and on ``top_route_20`` the worst flip-flop end keeps
++12.8 ps at SS in flat timing. If placement misses, registers move along
+the links and the cycle count stays at 7.
 
 The chunker's loop is one 32-bit add per byte position, since the gear values
 of a beat are summed one stage ahead. Each CRC update is one 64-bit matrix of
@@ -342,10 +342,11 @@ any sink, and skew at most 120 ps over the die and 60 ps within a slice, with
 SRAM clock pins counted as sinks. The insertion is shared as at most 420 ps
 from the pin to every slice clock pin, on SLVT clock buffers, and at most 230 ps
 inside a slice. The split was first 400 and 220 ps. The clock-gated slice
-measures 221.8 to 224.7 ps from its pin to its sinks at SS (``slice_route_7``
-in ``top_route_18``), one gate level more than before, so the slice's share
-is 230 ps and the pins keep the remaining 420 ps. The slice pins measure 323.4
-to 364.6 ps, and the latest sink 589.4 ps, 60.6 ps inside the 650 ps. The
+measures 221.8 to 222.3 ps from its pin to its sinks at SS (``slice_route_7``
+in ``top_route_20``), one gate level more than before, so the slice's share
+is 230 ps and the pins keep the remaining 420 ps. The slice pins measure 405.7
+to 423.5 ps, one of them over its share, and the latest sink 645.5 ps, 4.5 ps
+inside the 650 ps. The
 four macro clocks of a bank pass one clock gate, enabled
 for a read, a write-back or the init sweep, because the macro's view charges
 every clock edge.
@@ -520,18 +521,17 @@ With the chunker and the APB registers held in the column, the top routed to
 clock tree rose from 189 to 872 tracks. The top's logic therefore keeps no
 regions.
 
-The links reach the south band by two routes on ``top_route_18``. The kick
+The links reached the south band by two routes on ``top_route_18``. The kick
 links of slices 1 to 3 descend over the north row on M7, run west along the
 central channel, where most of their repeaters stand, and cross the south
 row on M7 between x = 390 and 580 um (274 to 621 um routed). Slice 0's links
 run west along the north band, down the west column on M7 and M5, and east
 along the south band (618 to 973 um, 1.44 times their Manhattan length at
-the median). No kick link reaches 1 mm, and the worst kick ends keep
-+62.8 ps (slice 0) and +69.2 ps (slice 3) at SS in sign-off. Nothing holds
-the link stages to the middle of the band: on that layout one crossbar
-register stands in the north band at slice 3's port, 327 of the 728 response
-registers stand up to 86 um west of it, and slice 0's request links route up
-to 1,021 um (``make check-units``, design review DR-27).
+the median). Nothing holds the link stages to the middle of the band. On
+``top_route_20``, 46 of the crossbar's 1,702 cells and 275 of the 728
+response registers stand west of it, up to 115 um, and slice 0's kick links
+route up to 1,029 um (``make check-units``, design review DR-27). Every
+link meets setup in sign-off.
 
 The top's clock trunk runs from the south-west pin up the west column to the
 central channel. The tree starts at the trunk's head, and its branches run east
@@ -549,10 +549,12 @@ The east slices (``u_slice_3`` and ``u_slice_7``) have their clock pins about
 700 um from the trunk's head, and the tree reached them about 100 ps after the
 other six. They are taken off the built tree and fed by a leg of their own,
 ``BUFx16f`` buffers every 100 um along the central channel, tapped ahead of the
-trunk's last buffer. The leg cannot bring them earlier than about 340 ps at SS,
-so the tree's root waits for it behind three buffers, which delay the tree's
-sinks by about 70 ps. On ``top_route_18`` the die skew is then 115.6 ps at SS
-against 120 ps, set by the spread among the six slices on the tree.
+trunk's last buffer. The leg cannot bring them earlier than about 340 ps at SS.
+Where the tree's slice target is earlier than the leg, the tree's root waits
+behind buffers in front of the trunk's last buffer; where it is later, the leg
+waits behind buffers in front of its head. On ``top_route_20`` the tree came
+out late (a slice target of 461.0 ps at placement), the leg waits behind
+three buffers, and the die skew is 90.2 ps at SS against 120 ps.
 
 8.3 Power and layers
 --------------------
