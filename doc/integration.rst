@@ -34,7 +34,7 @@ routes on M1 to M7 and leaves M8 and above free over the whole die. The north
 and east edges carry no pins.
 
 The pins of ``fpi_top`` are listed below by edge and layer, from the routed
-DEF of ``top_route_18``. Positions are pin centres along the edge. The stream
+DEF of ``top_route_20``. Positions are pin centres along the edge. The stream
 and result pins are interleaved on the west edge.
 
 =====  =====  ===============================================  =====  ===============================
@@ -80,29 +80,31 @@ at both clock pins. The ``clk`` tree starts with a trunk of buffers every
 Branches run east along that channel to the clock pins of six slices and to
 the top's own registers. The east slices (``u_slice_3`` and ``u_slice_7``) are
 fed by a leg of their own, eight ``BUFx16f`` buffers every 100 um along the
-channel, which taps the trunk ahead of its last buffer. Three buffers between
-that tap and the trunk's last buffer hold the rest of the tree back, so that
-the other slice pins arrive with the leg. Inside a slice the tree feeds the
+channel, which taps the trunk ahead of its last buffer. Buffers in front of
+the leg's head (three on ``top_route_20``), or between that tap and the
+trunk's last buffer, hold back whichever arrives first, so that all slice
+pins arrive together. Inside a slice the tree feeds the
 register leaves and one clock gate per bank for its four macros.
 
 The table gives late arrivals from the ``clk`` pin, measured by
-``make check-clock-tree`` on ``top_route_18`` with ``slice_route_7`` in
+``make check-clock-tree`` on ``top_route_20`` with ``slice_route_7`` in
 function, flat, on the extracted wires of both levels.
 
 ===================================  =======  ================  ================  ================
 Figure                               Limit    SS (ps)           TT (ps)           FF (ps)
 ===================================  =======  ================  ================  ================
-Insertion to any sink                650 ps   589.4             477.1             417.9
-Slice clock pins                     420 ps   323.4 to 364.6    257.3 to 300.7    222.4 to 266.4
-Slice pin to its sinks               230 ps   221.8 to 224.7    174.5 to 176.4    150.1 to 151.4
-Top's own registers                           529.0 to 572.3    423.7 to 455.5    364.0 to 395.8
+Insertion to any sink                650 ps   645.5             512.6             448.7
+Slice clock pins                     420 ps   405.7 to 423.5    318.0 to 338.1    270.3 to 298.6
+Slice pin to its sinks               230 ps   221.8 to 222.3    174.4 to 174.6    150.0 to 150.1
+Top's own registers                           596.8 to 639.1    466.0 to 509.7    395.1 to 442.0
 Skew in a slice, with SRAM pins      60 ps    72.3              56.6              48.6
-Skew over the die                    120 ps   115.6             101.6             93.9
+Skew over the die                    120 ps   90.2              76.7              77.1
 ===================================  =======  ================  ================  ================
 
 At SS the SRAM clock pins of a slice arrive about 44 ps before its registers,
 which the skew in a slice shows (section 10). The pins of the east slices
-arrive at 339.2 and 339.3 ps at SS, within the spread of the others.
+arrive at 410.3 and 410.4 ps at SS, within the spread of the others, and
+``u_slice_6``'s pin is 3.5 ps over the 420 ps split (section 10).
 
 3.2 Latency for the neighbours
 ------------------------------
@@ -124,13 +126,13 @@ already take the 25 ps setup and 8 ps hold uncertainty. The APB master follows
 the same rule on ``pclk`` with 4 ns each way.
 
 The mean is sign-off's mean clock arrival at the top's port registers in
-its timing of each corner. The table gives it for ``top_route_18``.
+its timing of each corner. The table gives it for ``top_route_20``.
 
 ==========  ==========  ==========  ==========
 Clock       SS (ps)     TT (ps)     FF (ps)
 ==========  ==========  ==========  ==========
-``clk``     523.9       415.9       358.6
-``pclk``    75.9        56.1        46.0
+``clk``     584.8       463.4       399.5
+``pclk``    71.7        55.3        46.9
 ==========  ==========  ==========  ==========
 
 4. Power
@@ -154,16 +156,16 @@ at the pins of the level.
 Level     Limit   Measured                       Layout
 ========  ======  =============================  ===============
 Slice, A  2.0%    0.81% on VDD, 0.75% on VSS     slice_route_7
-Slice, B  2.0%    0.81% on VDD, 0.75% on VSS     slice_b_eco_3
-Top       1.0%    0.39% on VDD, 0.37% on VSS     top_route_18
-Both      3.0%    1.20%
+Slice, B  2.0%    0.81% on VDD, 0.75% on VSS     slice_b_eco_5
+Top       1.0%    0.41% on VDD, 0.38% on VSS     top_route_20
+Both      3.0%    1.22%
 ========  ======  =============================  ===============
 
 The 3% is counted from the top's M7 straps. Drop in the chip's own
 grid above M7 is outside this budget and must be added by the integrator.
 
 Sign-off's power analysis of the workload at TT gives 36.8 mW for a slice in A
-and 37.0 mW in B. The top's run of A gives 323.1 mW.
+and 37.0 mW in B. The top's run of A gives 323.3 mW.
 
 5. Resets
 =========
@@ -181,7 +183,9 @@ Reset        Minimum length      Effect of this reset alone
 ===========  ==================  ==============================================
 ``rst_n``    8 ``clk`` cycles    The whole ``clk`` domain. An init sweep of
                                  256 cycles follows the release, and
-                                 ``STATUS`` bit 0 rises when it ends.
+                                 ``STATUS`` bit 0 rises when it ends. A
+                                 register write that it meets is written
+                                 again after the sweep.
 ``presetn``  4 ``pclk`` cycles   The APB interface only. The index keeps
                                  running and keeps its configuration.
 ===========  ==================  ==============================================
@@ -222,7 +226,7 @@ SRAMs, and 25 ps setup and 8 ps hold uncertainty. Setup is signed off at SS,
 and hold at SS and FF. The shift SDC covers shifting and a capture at
 100 MHz. No at-speed capture is constrained.
 
-``make flat-timing`` times ``top_route_18`` flat with eight ``slice_route_7``
+``make flat-timing`` times ``top_route_20`` flat with eight ``slice_route_7``
 netlists, on the extracted wires of both levels and with the top's hand-off
 SDCs. It meets setup and hold at every corner in both modes, with the worst
 slacks below. At SS and TT the scan lockup latches borrow time and hold the
@@ -233,9 +237,9 @@ well. The B top has not been timed flat.
 Corner  Setup, func   Setup at flops,  Hold, func  Setup, shift  Hold,
         (ps)          func (ps)        (ps)        (ps)          shift (ps)
 ======  ============  ===============  ==========  ============  ==========
-SS      0.0           29.0             18.6        1,848.1       18.6
-TT      0.0           141.9            14.6        1,897.2       14.6
-FF      25.5          200.9            9.7         1,924.5       9.7
+SS      0.0           12.8             18.6        1,828.5       18.6
+TT      0.0           144.9            15.0        1,882.0       15.0
+FF      0.0           204.1            8.7         1,912.1       8.7
 ======  ============  ===============  ==========  ============  ==========
 
 7. Scan chains
@@ -246,21 +250,23 @@ chains. Chain *k* (0 to 15) enters at ``scan_in[k]``, runs through chain
 *k* mod 2 of slice *k*/2, passes a lockup latch into a segment of the top's
 own flops and leaves at ``scan_out[k]``. Chain 16 holds the 77 flops on
 ``pclk`` and no chain changes clock. The lengths below were traced on the
-routed netlists of ``top_route_18``, ``slice_route_7`` and ``slice_b_eco_3``.
+routed netlists of ``top_route_20`` and ``slice_route_7``. The B stepping's
+lengths add the B slice's chains, traced at 3,806 and 3,820 flops on
+``slice_b_eco_5``; the B top was not traced.
 
 ==================================  ============  ============
 Chain                               A stepping    B stepping
 ==================================  ============  ============
-Top chains 0, 2, 4, 6, 8, 12, 14    4,382 flops   4,389 flops
-Top chain 10                        4,383 flops   4,390 flops
-Top chains 1, 3, 7, 9, 11, 13       4,382 flops   4,403 flops
-Top chains 5, 15                    4,383 flops   4,404 flops
+Top chains 0, 2, 4, 8, 10, 14       4,386 flops   4,393 flops
+Top chains 6, 12                    4,387 flops   4,394 flops
+Top chains 1, 5, 7, 11, 13          4,386 flops   4,407 flops
+Top chains 3, 9, 15                 4,387 flops   4,408 flops
 Top chain 16                        77 flops      77 flops
 Slice chain 0                       3,799 flops   3,806 flops
 Slice chain 1                       3,799 flops   3,820 flops
 ==================================  ============  ============
 
-The longest chain takes 4,383 shift cycles in A and 4,404 in B. Patterns do
+The longest chain takes 4,387 shift cycles in A and 4,408 in B. Patterns do
 not carry over between the steppings, because every chain through a slice is
 7 or 21 flops longer in B and changes between inverting and non-inverting.
 ``make scan-shift-fpi_top`` shifts every chain of the routed top.
@@ -311,7 +317,7 @@ and which entry an eviction record carries, and nothing else (Fingerprint
 Index Interface Specification, section 7.1). ``VERSION`` reads the same in
 both, and software cannot tell the steppings apart by register.
 
-B is an ECO on the routed A slice (``slice_b_eco_3``). It added 281 cells, 28
+B is an ECO on the routed A slice (``slice_b_eco_5``). It added 281 cells, 28
 of them flops (seven a bank), removed 65, resized or changed the threshold of
 123 patch cells and moved one. The new flops sit on existing clock leaves and
 scan chains. The outline, the pins and the clock tree of the slice are frozen,
@@ -328,10 +334,10 @@ top layout.
 
 Both slices are signed off. The whole sign-off run passes on
 ``slice_route_7`` (28 checks, setup +2.9 ps at SS, hold +10.3 ps) and on
-``slice_b_eco_3`` (29 checks, setup +2.6 ps, hold +7.0 ps). The top's whole
-run of A on ``top_route_18`` passes too (29 checks, hold +9.7 ps at FF), and
-so does the B top's (29 checks, hold +9.7 ps). All four results come from one
-``make signoff`` in a clean clone (run record of the seventh pass). Each open miss
+``slice_b_eco_5`` (29 checks, setup +2.6 ps, hold +7.0 ps). The top's whole
+run of A on ``top_route_20`` passes too (29 checks, hold +8.7 ps at FF). The
+B top's whole run has not been made on ``top_route_20`` (run record of the
+eighth pass). Each open miss
 stands in ``signoff/pending`` with its figure and the layout it was read on.
 The misses that matter for integration are summarized here.
 
@@ -343,8 +349,10 @@ wider slew margin on the scan enable's repair, met the target in a trial
 (27.6 ps). That change rebuilds the slice under both steppings and is not in
 the current layouts.
 
-The skew over the die measures 115.6 ps at SS on ``top_route_18`` and meets
-the 120 ps limit at every corner (section 3.1).
+The skew over the die measures 90.2 ps at SS on ``top_route_20`` and meets
+the 120 ps limit at every corner. ``u_slice_6``'s clock pin arrives at
+423.5 ps at SS, 3.5 ps over the 420 ps share of the insertion, while every
+sink stays within 645.5 ps of the 650 ps limit (section 3.1).
 
 The B slice's ECO netlist is proved equal to the patched RTL in two steps.
 Sign-off proves it equal to the patched RTL's synthesis, and the equivalence
@@ -362,13 +370,14 @@ column that the plan gives it. The crossbar and the resolver are placed in the
 middle of the south band, where the links of the slices meet (Fingerprint
 Index Block Specification, section 8.2). Held in the column by placement
 regions, the units lengthened the links and failed setup. Nothing holds them
-where they stand: on ``top_route_18`` one crossbar register sits in the north
-band and slice 0's request links route up to 1,021 um, against the 748 um
-that ``make check-units`` allows. Every link meets setup in sign-off.
+where they stand: on ``top_route_20`` 46 crossbar registers and 275
+response registers stand west of the band's middle, and slice 0's kick
+links route up to 1,029 um, against the 748 um that ``make check-units``
+allows. Every link meets setup in sign-off.
 
 The remaining misses concern the flow's own readings and the slice's fill.
 The routing stage reads the slice's setup as -0.2 ps at SS where sign-off
 reads +2.9 ps on the same layout, and the top's placement stage estimates
--229.8 ps on ``top_place_16`` where its global route reads 0.0 ps. The slice
+-99.0 ps on ``top_place_20`` where its global route reads -1.0 ps. The slice
 fills 56.1% of its frozen outline against the planned 60 to 64%, because
 clock gating removed cells.

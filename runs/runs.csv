@@ -108,3 +108,12 @@ top_route_tree_skew0_trim2,fpi_top,routed (flow),-0.0,,7.2,,0,102527,,2026-12-26
 slice_route_8,fpi_slice,routed (flow),-2.3,-2.3,10.0,,0,30702,5215.8,2026-12-26_seventh_pass.rst
 top_route_19,fpi_top,routed (flow),-0.0,0.0,6.9,,0,86512,10777.2,2026-12-26_seventh_pass.rst
 slice_b_eco_4,fpi_slice_b,routed (flow),-6.9,-13.8,6.4,,0,30920,5246.4,2026-12-26_seventh_pass.rst
+top_place_20,fpi_top,global route,-1.0,-1.0,,735,,107865,12387.5,2026-12-26_eighth_pass.rst
+top_route_20_first,fpi_top,routed (flow),-0.0,0.0,9.1,,0,103312,11930.1,2026-12-26_eighth_pass.rst
+top_signoff_20_first,fpi_top,sign-off,0.0,,9.1,,2,,11558,2026-12-26_eighth_pass.rst
+top_route_20_edge_m2m3,fpi_top,routed (flow),-0.0,0.0,9.1,,773,103312,,2026-12-26_eighth_pass.rst
+top_route_20,fpi_top,routed (flow),-0.0,0.0,8.7,,0,103790,11976.5,2026-12-26_eighth_pass.rst
+slice_b_eco_5,fpi_slice_b,routed (flow),-0.1,-0.1,7.0,,0,29397,5119.4,2026-12-26_eighth_pass.rst
+slice_signoff_8,fpi_slice,sign-off,2.9,,10.3,,0,,5002,2026-12-26_eighth_pass.rst
+slice_b_signoff_5,fpi_slice,B sign-off,2.6,,7.0,,0,,5033,2026-12-26_eighth_pass.rst
+top_signoff_20,fpi_top,sign-off,0.0,,8.7,,0,91025,11558,2026-12-26_eighth_pass.rst

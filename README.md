@@ -19,37 +19,43 @@ bank picks the entry to evict (specification, section 10).
 
 ## Status
 
-This is the seventh pass. In a clean clone whose `build/` started empty,
-`make gds abstract stepping-b` built the layouts, and `make -k -j2 signoff
-SIGNOFF_RECORD=1` at commit `3a0619c` signed off both steppings at both
-levels and ran every project measurement; its whole runs went one at a time.
-The layouts are those of the sixth pass, rebuilt byte for byte from the
-committed files (slice `slice_route_7`, top `top_route_18`, B slice
-`slice_b_eco_3`; routed DEF md5 `864f74...`, `621bb3...`, `ae06ed...`), and
-the figures below come from that run. Later commits change the order of
-make's proofs under `-j`, add a floorplan check of the top's link stages
-that stays outside CI (`make check-units`, listed), add two bench cases for
-the slices' mutant survivors (checked again by sign-off's slice bench and
-mutant checks), and change documents, records and pending text. Each run
-that decided something has a row in `runs/runs.csv` and a record in `runs/`
-(`runs/2026-12-26_seventh_pass.rst` for this pass). Every miss is listed
-with its figure in `signoff/pending`.
+This is the eighth pass. A register access that `rst_n` met late in its
+transfer could be acknowledged and lost, and a read could take a response
+that was being rewritten; the APB registers were mended (specification,
+sections 1 and 6; design review DR-34), the bench sweeps `rst_n` across
+every writable register's write and across a read, and the top was laid out
+again (`top_route_20`). The routing stage now repairs hold and reads setup
+and hold in scan shift as well as in function, and CI fails on either. The
+B slice's ECO goal bounds added and moved cells together. The record of
+this pass is `runs/2026-12-26_eighth_pass.rst`; each run that decided
+something has a row in `runs/runs.csv`, and every miss is listed with its
+figure in `signoff/pending`.
 
-**Release 1.0** stands on these layouts. Build A with `make gds abstract`, B
-with `make stepping-b`, and the hand-off views of both with `make handoff`
-(`doc/integration.rst`). The misses below are not sign-off failures; they
-stand against the requirements, the plan or the project's own targets.
+The layouts were built in a clean clone whose `build/` started empty
+(`make gds abstract stepping-b` at `0dbb83a`). The slice is `slice_route_7`
+byte for byte (md5 `864f74...`), and the B slice `slice_b_eco_5`
+(`ec9887...`). The top's first build failed one rule of the deck and the
+die skew, and both were fixed in the flow (commits `972b980` and
+`fa810b0`). The final top, `top_route_20` (md5 `dfed33...`), was routed
+again from the same clone's databases with those commits and copied back
+into the clone. The figures below come from these layouts, at commit
+`783f0d2`.
 
-- **Slice, A**: whole run **SIGNOFF PASS** (28 checks). Setup +2.9 ps at SS, hold +10.3 ps, power 36.8 mW in the workload window.
-- **Slice, B**: whole run **SIGNOFF PASS** (29 checks, frozen against A's routed slice). ECO of 281 added cells and 1 moved; setup +2.6 ps, hold +7.0 ps, power 37.0 mW.
-- **Top, A**: whole run **SIGNOFF PASS** (29 checks, DRC with 258 rules clean, LVS, levels, mutants 29 of 30 and 20 of 20, coverage 100% and 99.8%). Hold +9.7 ps at FF, power 323.1 mW, static drop 0.39%. Flat timing with the eight slice netlists meets every corner and mode.
-- **Top, B**: whole run **SIGNOFF PASS** (29 checks) on A's top layout with the B slice's views, GDS and bench. Hold +9.7 ps, power 324.3 mW; mutants 29 of 30 and 20 of 20, the sixth pass's survivor in B's victim select now caught.
-- **make signoff**: every step passed but three listed misses: `check-targets` (slice utilization), `check-clock-tree` (the skew inside a slice at SS) and the checker's direct proof of the B slice's ECO netlist, which ends without an answer.
-- **Open**: the skew inside a slice with its SRAMs (72.3 ps at SS against 60 ps), the slice's utilization after clock gating (56.1% against 62%), the positions of the top's link stages (`make check-units`), the top's logic outside the plan's west column, the top's placement estimate, the flow's pessimistic reading of port budgets, the checker's direct proof of the ECO netlist, and one top mutant that no legal stimulus shows (`signoff/pending`). One finding of the review of the top's placement is open (DR-27).
-- **Next build**: the slice's tree under a 50 ps skew limit, the top's tree under a 0 ps limit with a second slice pin trim, and the top without the layout tool's buffering for crosstalk noise were built together and passed the quick sign-off of each level and every clock and flat timing target: skew in a slice 27.6 ps and die skew 89.1 ps at SS, 73,747 top cells where there are 92,715 (run record, sections 2, 5 and 8). They are not in the released layouts, and their whole sign-off has not been run.
+**Release 1.0** stood on the seventh pass's layouts, whose top has the
+defect above. The layouts of this pass replace it once both steppings are
+signed off at both levels. Build A with `make gds abstract`, B with `make
+stepping-b`, and the hand-off views of both with `make handoff`
+(`doc/integration.rst`).
+
+- **Slice, A**: whole run **SIGNOFF PASS** (28 checks). Setup +2.9 ps at SS, hold +10.3 ps, power 36.8 mW in the workload window, mutants 30 of 30 and 20 of 20.
+- **Slice, B**: whole run **SIGNOFF PASS** (29 checks, frozen against A's routed slice). ECO of 281 added cells and 1 moved (282 against 300 together); setup +2.6 ps, hold +7.0 ps, power 37.0 mW, mutants 30 of 30 and 20 of 20.
+- **Top, A**: whole run **SIGNOFF PASS** on `top_route_20` (29 checks, DRC with 258 rules clean, LVS, levels, mutants 29 of 30 and 20 of 20, coverage 100% and 100%). Hold +8.7 ps at FF, power 323.3 mW, static drop 0.41%. The top's first build failed the deck's via rule and the die skew, both fixed in the flow before this run.
+- **Top, B**: not run in this pass. Its layout is A's top with the B slice merged into the GDS, which was not built again after the top's final routing.
+- **Project measurements on `top_route_20`**: `check-route` and `check-floorplan` pass; flat timing meets all six corners and modes (flip-flops +12.8 ps at SS, hold +8.7 ps at FF); equivalence of the top's synthesized and routed netlists passes; scan shift passes through all 17 chains; `check-clock-tree` misses the two listed items below. They were read with the routing stage's extraction of the top, made with sign-off's extractor and rules.
+- **Open**: the skew inside a slice with its SRAMs (72.3 ps at SS against 60 ps), `u_slice_6`'s clock pin (423.5 ps against the 420 ps split, every sink within 645.5 ps of 650 ps), the slice's utilization after clock gating (56.1% against 62%), the positions of the top's link stages (`make check-units`), the top's logic outside the plan's west column, the top's placement estimate, the flow's pessimistic reading of port budgets, the checker's direct proof of the ECO netlist, and one top mutant that no legal stimulus shows (`signoff/pending`). One finding of the review of the top's placement is open (DR-27).
 
 The top's setup of 0.0 ps in sign-off comes from the scan lockup latches,
-which borrow time; its worst flip-flop end reads +29.0 ps at SS in flat
+which borrow time; its worst flip-flop end reads +12.8 ps at SS in flat
 timing.
 
 CI runs the layout and timing checks of sign-off on the routed slice, the B
@@ -61,32 +67,33 @@ tool that runs each step.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup at SS, OCV and uncertainty in | 833 ps, slack >= 0 | slice +2.9 ps; B slice +2.6 ps; top 0.0 ps in sign-off (the lockup latches), flip-flops +29.0 ps flat with the slice netlists; B top 0.0 ps (the lockup latches) | met |
-| Setup in scan shift | slack >= 0 | met at both levels and every corner | met |
-| Hold at FF | slack >= 0 | slice +10.3 ps; B slice +7.0 ps; top +9.7 ps (sign-off), +9.7 ps flat; B top +9.7 ps | met |
-| Index rate at 90% occupancy | at most 32 cycles per fingerprint | 6.62 (workload run, 29,695 entries held, top's whole run) | met in RTL simulation |
+| Setup at SS, OCV and uncertainty in | 833 ps, slack >= 0 | slice +2.9 ps; B slice +2.6 ps; top 0.0 ps in sign-off (the lockup latches), flip-flops +12.8 ps flat with the slice netlists; B top not run in this pass | met (B top open) |
+| Setup in scan shift | slack >= 0 | met at both levels and every corner (top +1,806.7 ps at SS in sign-off) | met |
+| Hold at FF | slack >= 0 | slice +10.3 ps; B slice +7.0 ps; top +8.7 ps (sign-off), +8.7 ps flat; B top not run | met (B top open) |
+| Index rate at 90% occupancy | at most 32 cycles per fingerprint | 6.59 (workload run, 29,695 entries held, top's whole run) | met in RTL simulation |
 | Kick step | at most 7 cycles | 7 cycles at each of a chain's 32 steps (bench figure `kick_step_cycles`, top's whole run) | met |
-| Cells | the specification's section 2 (from the routed layouts) | slice 29,181 in the flow's count (19,482 synthesized); top 92,715 of its own, fill and taps aside | met |
+| Cells | the specification's section 2 (from the routed layouts) | slice 29,181 in the flow's count (19,482 synthesized); top 91,025 of its own, fill and taps aside | met |
 | Clock gating | registers with a shared enable gated | slice 5,385 of 7,598 register bits behind 922 gates; top ungated, for the reason in the specification | slice met, top open |
 | Slice utilization | frozen outline 20,303 um2 | 20,302.1 um2; 56.1% (cells and taps over the core less the macros) against the plan's 62 +- 2% | open: listed, clock gating shrank the cells |
 | Die outline | 2:1, two rows of four, 12 um channels | 784 x 392 um, slice 160.33 x 126.63 um, channels 11.99 um | frozen |
 | Router violations | none | 0 at both levels and in the B ECO | met |
-| GDS, DRC and LVS | clean | slice and B slice: pass; top: pass (258 rules, 0 violations); B top: pass (258 rules, 0 violations) | met |
-| Clock insertion, SS | 650 ps from `clk`, 420 ps to each slice pin, 230 ps in a slice | 589.4 ps; slice pins 323.4 to 364.6 ps; 221.8 to 224.7 ps in a slice | met |
-| Clock skew, SS | 120 ps over the die, 60 ps in a slice | 115.6 ps over the die (101.6 at TT, 93.9 at FF); 72.3 ps in a slice with its SRAMs (56.6 ps at TT) | open: in a slice |
+| GDS, DRC and LVS | clean | slice and B slice: pass; top: pass (258 rules, 0 violations); B top: not run in this pass | met (B top open) |
+| Clock insertion, SS | 650 ps from `clk`, 420 ps to each slice pin, 230 ps in a slice | 645.5 ps; slice pins 405.7 to 423.5 ps (`u_slice_6` over by 3.5 ps); 221.8 to 222.3 ps in a slice | open: one slice pin |
+| Clock skew, SS | 120 ps over the die, 60 ps in a slice | 90.2 ps over the die (76.7 at TT, 77.1 at FF); 72.3 ps in a slice with its SRAMs (56.6 ps at TT) | open: in a slice |
 | Port skew | sign-off's bound | met at both levels | met |
-| SLVT share | at most 32% at each level | slice 13.5%, top 18.4% of cells, taps and fill aside (check-targets) | met |
-| Static drop | 2.0% slice plus 1.0% top, 3% in all | slice 0.81%, top 0.39%, 1.20% in all | met |
+| SLVT share | at most 32% at each level | slice 13.5%, top 22.0% of cells, taps and fill aside (check-targets) | met |
+| Static drop | 2.0% slice plus 1.0% top, 3% in all | slice 0.81%, top 0.41%, 1.22% in all | met |
 | Testbench | all runs pass, under 40 s | 12 of 12 runs pass | met |
-| Coverage | 90% of lines and branches | top 100% of lines, 99.8% of branches; slice A and B 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 control in each whole run (96.7%). Top A and B: one survivor that no legal stimulus shows. Slice A and B: one survivor each, both caught by bench cases added after the release run (30 of 30 in sign-off's slice mutant checks on the extended bench) | met, top survivor listed |
+| Coverage | 90% of lines and branches | top 100% of lines, 100% of branches; slice A and B 100% and 100% | met |
+| Mutants | 26 of 30, 14 of 20 control | slices A and B 30 of 30 and 20 of 20; top A 29 of 30 and 20 of 20, one survivor that no legal stimulus shows; B top not run | met, survivors listed |
 | Equivalence | routed netlists equal to the RTL | A: both levels, synthesized and routed; B: the ECO netlist equal to the patched synthesis (sign-off), the patched synthesis equal to the patched RTL (checker); the checker's direct proof of the ECO netlist ends without an answer | open: direct B proof |
-| B ECO | at most 300 cells added or moved, frozen clock tree, pins and outline | 281 added, 1 moved, 65 removed; frozen check passes | met |
-| Scan shift | every chain shifts on the routed netlists | slice A 2 chains; B 2 chains; top 17 chains (195 s) | met |
+| B ECO | at most 300 cells added or moved, frozen clock tree, pins and outline | 281 added and 1 moved (282 against 300 together), 65 removed; frozen check passes | met |
+| Scan shift | every chain shifts on the routed netlists | slice A 2 chains; B 2 chains; top 17 chains (297 s) | met |
+| Register access across `rst_n` | an access that meets `rst_n` ends with `apb_pslverr` or is carried out after the sweep, and a read never mixes | `rst_n` in each of the last 25 cycles of 75 writes: all in effect after the sweep; 98 reads across a short `rst_n`: none mixed, and the response held under the synchronized acknowledge (assertion) | met in RTL simulation |
 | Four-state reset | no control output unknown after reset | none unknown (RTL) | met |
 | Models | protocol and pipeline pass for both steppings | 6.1 M and 3.3 M states with B's reference rule; pipeline model argued unchanged (models document) | met (outside CI) |
 
-The pictures of both routed levels are in `doc/images/` (`top_route_18` and
+The pictures of both routed levels are in `doc/images/` (`top_route_20` and
 `slice_route_7`). The top's own logic stands in the south band, with the
 crossbar and the resolver where the slices' links meet, and the west column
 holds the clock trunk and the port buffers (specification, section 8.2).
@@ -114,7 +121,9 @@ registers its inputs' rank order, so that its grants and `issue_ready` start
 from flops. In the fifth pass the APB registers keep their response word
 through `rst_n` (DR-22), the slice's registers are clock gated by synthesis,
 and the victim select takes the next message's chain, unused in A, for the B
-stepping.
+stepping. In the eighth pass the `clk` half of the register handshake is reset by
+`presetn` alone, and a write that `rst_n` meets is written again after the
+sweep (DR-34).
 
 ## Building
 
