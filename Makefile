@@ -150,12 +150,14 @@ measure-inputs check-targets: | signoff-fpi_top
 signoff-fpi_slice_b: | signoff-fpi_top
 scan-shift-fpi_slice: | $(BUILD)/fpi_slice/route.odb
 scan-shift-fpi_top: | $(BUILD)/fpi_slice/route.odb $(BUILD)/fpi_top/route.odb
+scan-shift-fpi_top_b: | $(BUILD)/fpi_top/route.odb
 equiv-fpi_slice equiv-fpi_top: | signoff-fpi_slice
 endif
 
 # The B stepping: the ECO slice against the frozen A slice, and A's top with
 # the B slice inside
-signoff-b: signoff-fpi_slice_b signoff-fpi_top_b equiv-fpi_slice_b equiv-eco-fpi_slice_b scan-shift-fpi_slice_b
+signoff-b: signoff-fpi_slice_b signoff-fpi_top_b equiv-fpi_slice_b equiv-eco-fpi_slice_b scan-shift-fpi_slice_b \
+           scan-shift-fpi_top_b
 
 signoff-fpi_slice_b: rtl-b $(BUILD)/fpi_slice_b/fpi_slice.gds abstract-fpi_slice_b
 	$(SIGNOFF) run signoff/fpi_slice_b.toml -j $(SIGNOFF_J) $(signoff_record) \

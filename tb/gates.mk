@@ -7,7 +7,8 @@ BUILD      ?= build
 GATES_WORK := $(BUILD)/gates
 GATES_JOBS ?= 3
 
-.PHONY: scan-place-netlists scan-shift-fpi_slice scan-shift-fpi_slice_b scan-shift-fpi_top scan-shift-selftest \
+.PHONY: scan-place-netlists scan-shift-fpi_slice scan-shift-fpi_slice_b scan-shift-fpi_top scan-shift-fpi_top_b \
+        scan-shift-selftest \
         four-state four-state-selftest four-state-netlist
 
 # ------------------------------------------------------------
@@ -49,6 +50,14 @@ scan-shift-fpi_top:
 	@mkdir -p $(GATES_WORK)
 	python3 tb/scan/scan_shift.py fpi_top $(NETLIST) --block-netlist $(BLOCK_NETLIST) \
 	  --work $(GATES_WORK) --jobs $(GATES_JOBS)
+
+# The B top: A's routed top with the B slice inside, so that every chain
+# through a slice is traced and shifted with the ECO's registers
+scan-shift-fpi_top_b: $(BUILD)/fpi_slice_b/route.odb
+	@mkdir -p $(GATES_WORK)/stepping_b_top
+	python3 tb/scan/scan_shift.py fpi_top $(BUILD)/fpi_top/final.v \
+	  --block-netlist $(BUILD)/fpi_slice_b/final.v \
+	  --work $(GATES_WORK)/stepping_b_top --jobs $(GATES_JOBS)
 
 # Breaks copies of the slice netlist and passes only when the check fails
 # on each of them
