@@ -26,7 +26,7 @@ signoff_record  = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 .PHONY: all ci function function-fpi_slice function-fpi_top mutants coverage \
         early early-fpi_slice early-fpi_top check-floorplan vectors \
         routed routed-fpi_slice routed-fpi_top signoff signoff-fpi_slice signoff-fpi_top \
-        check-route check-route-selftest
+        check-route check-route-b check-route-selftest
 
 # ------------------------------------------------------------
 # Everything that is built from the committed files
@@ -112,6 +112,10 @@ check-route: $(BUILD)/fpi_slice/route.odb $(BUILD)/fpi_top/route.odb
 	python3 scripts/check_route.py fpi_slice $(BUILD)/fpi_slice/route_summary.rpt signoff/pending
 	python3 scripts/check_route.py fpi_top $(BUILD)/fpi_top/route_summary.rpt signoff/pending
 
+# The B slice's ECO stage, read the same way
+check-route-b: $(BUILD)/fpi_slice_b/route.odb
+	python3 scripts/check_route.py fpi_slice_b $(BUILD)/fpi_slice_b/route_summary.rpt signoff/pending
+
 # Every figure made to miss, with nothing listed: only a failure passes
 check-route-selftest: $(BUILD)/fpi_slice/route.odb
 	@if python3 scripts/check_route.py fpi_slice $(BUILD)/fpi_slice/route_summary.rpt \
@@ -157,7 +161,7 @@ endif
 # The B stepping: the ECO slice against the frozen A slice, and A's top with
 # the B slice inside
 signoff-b: signoff-fpi_slice_b signoff-fpi_top_b equiv-fpi_slice_b equiv-eco-fpi_slice_b scan-shift-fpi_slice_b \
-           scan-shift-fpi_top_b
+           scan-shift-fpi_top_b check-route-b
 
 signoff-fpi_slice_b: rtl-b $(BUILD)/fpi_slice_b/fpi_slice.gds abstract-fpi_slice_b
 	$(SIGNOFF) run signoff/fpi_slice_b.toml -j $(SIGNOFF_J) $(signoff_record) \
@@ -202,7 +206,7 @@ CI_STEPS := tools-check function-fpi_top function-fpi_slice coverage mutants vec
             route gds early-fpi_slice early-fpi_top routed-fpi_slice \
             check-route-selftest check-route check-floorplan equiv-selftest equiv \
             scan-shift-selftest scan-shift-fpi_slice four-state-selftest four-state \
-            function-b eco-fpi_slice_b equiv-fpi_slice_b scan-shift-fpi_slice_b
+            function-b eco-fpi_slice_b check-route-b equiv-fpi_slice_b scan-shift-fpi_slice_b
 
 # Each step runs, a failing one too; the summary line counts them
 ci:
