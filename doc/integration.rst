@@ -250,9 +250,8 @@ chains. Chain *k* (0 to 15) enters at ``scan_in[k]``, runs through chain
 *k* mod 2 of slice *k*/2, passes a lockup latch into a segment of the top's
 own flops and leaves at ``scan_out[k]``. Chain 16 holds the 77 flops on
 ``pclk`` and no chain changes clock. The lengths below were traced on the
-routed netlists of ``top_route_20`` and ``slice_route_7``. The B stepping's
-lengths add the B slice's chains, traced at 3,806 and 3,820 flops on
-``slice_b_eco_5``; the B top was not traced.
+routed netlists: A's on ``top_route_20`` with ``slice_route_7``, B's on
+``top_route_20`` with ``slice_b_eco_5`` inside.
 
 ==================================  ============  ============
 Chain                               A stepping    B stepping
@@ -269,7 +268,8 @@ Slice chain 1                       3,799 flops   3,820 flops
 The longest chain takes 4,387 shift cycles in A and 4,408 in B. Patterns do
 not carry over between the steppings, because every chain through a slice is
 7 or 21 flops longer in B and changes between inverting and non-inverting.
-``make scan-shift-fpi_top`` shifts every chain of the routed top.
+``make scan-shift-fpi_top`` shifts every chain of the routed top, and
+``make scan-shift-fpi_top_b`` every chain of the B top.
 
 8. Hand-off files
 =================
