@@ -117,3 +117,7 @@ slice_b_eco_5,fpi_slice_b,routed (flow),-0.1,-0.1,7.0,,0,29397,5119.4,2026-12-26
 slice_signoff_8,fpi_slice,sign-off,2.9,,10.3,,0,,5002,2026-12-26_eighth_pass.rst
 slice_b_signoff_5,fpi_slice,B sign-off,2.6,,7.0,,0,,5033,2026-12-26_eighth_pass.rst
 top_signoff_20,fpi_top,sign-off,0.0,,8.7,,0,91025,11558,2026-12-26_eighth_pass.rst
+slice_signoff_9,fpi_slice,sign-off (release build),2.9,,10.3,,0,,5002,2026-12-27_ninth_pass.rst
+top_signoff_20r,fpi_top,sign-off (release build),0.0,,8.7,,0,91025,11604,2026-12-27_ninth_pass.rst
+slice_b_signoff_6,fpi_slice,B sign-off (release build),2.6,,7.0,,0,,5033,2026-12-27_ninth_pass.rst
+top_b_signoff_20,fpi_top,B sign-off (release build),0.0,,8.7,,0,91025,11604,2026-12-27_ninth_pass.rst

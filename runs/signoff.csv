@@ -61,24 +61,24 @@ fpi_top-a,setup_slack_ns,0
 fpi_top-a,synth_cells,55719
 fpi_top-a,timed_endpoints,49186
 fpi_top-a,wire_length_um,1.36999e+06
-fpi_top-b,bench_cycles_per_fingerprint,6.69
+fpi_top-b,bench_cycles_per_fingerprint,6.91
 fpi_top-b,bench_fill_entries,29695
 fpi_top-b,bench_fill_records,29696
 fpi_top-b,bench_kick_chain_cycles,233
 fpi_top-b,bench_kick_step_cycles,7
-fpi_top-b,bench_occupancy_entries,30694
-fpi_top-b,bench_power_end_ns,112939
-fpi_top-b,bench_power_start_ns,106024
-fpi_top-b,cell_area_um2,11534.4
+fpi_top-b,bench_occupancy_entries,30696
+fpi_top-b,bench_power_end_ns,113179
+fpi_top-b,bench_power_start_ns,106264
+fpi_top-b,cell_area_um2,11604.3
 fpi_top-b,core_area_um2,307137
 fpi_top-b,die_area_um2,307328
-fpi_top-b,excepted_endpoints,38266
+fpi_top-b,excepted_endpoints,38794
 fpi_top-b,exceptions,8
-fpi_top-b,hold_slack_ns,0.009679
+fpi_top-b,hold_slack_ns,0.008716
 fpi_top-b,max_delays_ns,16.833
 fpi_top-b,period_ns,0.833
-fpi_top-b,power_mw,324.304
+fpi_top-b,power_mw,324.596
 fpi_top-b,setup_slack_ns,0
-fpi_top-b,synth_cells,56417
-fpi_top-b,timed_endpoints,48852
-fpi_top-b,wire_length_um,1.36946e+06
+fpi_top-b,synth_cells,55719
+fpi_top-b,timed_endpoints,49186
+fpi_top-b,wire_length_um,1.36999e+06
