@@ -335,9 +335,10 @@ top layout.
 Both slices are signed off. The whole sign-off run passes on
 ``slice_route_7`` (28 checks, setup +2.9 ps at SS, hold +10.3 ps) and on
 ``slice_b_eco_5`` (29 checks, setup +2.6 ps, hold +7.0 ps). The top's whole
-run of A on ``top_route_20`` passes too (29 checks, hold +8.7 ps at FF). The
-B top's whole run has not been made on ``top_route_20`` (run record of the
-eighth pass). Each open miss
+runs pass on ``top_route_20`` in both steppings (29 checks each, hold
++8.7 ps at FF in A and +8.7 ps in B), from one build of a clean checkout
+(run record of the ninth pass). Three of the project's own checks miss on
+the items below, so the design is not signed off in full. Each open miss
 stands in ``signoff/pending`` with its figure and the layout it was read on.
 The misses that matter for integration are summarized here.
 
@@ -377,7 +378,7 @@ allows. Every link meets setup in sign-off.
 
 The remaining misses concern the flow's own readings and the slice's fill.
 The routing stage reads the slice's setup as -0.2 ps at SS where sign-off
-reads +2.9 ps on the same layout, and the top's placement stage estimates
+reads +2.9 ps on the same layout (-0.1 ps against +2.6 ps on the B slice), and the top's placement stage estimates
 -99.0 ps on ``top_place_20`` where its global route reads -1.0 ps. The slice
 fills 56.1% of its frozen outline against the planned 60 to 64%, because
 clock gating removed cells.
